@@ -1,0 +1,597 @@
+Mulhouse-TXP specification
+==========================
+
+Mulhouse-TXP is the track extrapolator and covariance-transport partition of
+the trigger correlator. It takes tracks from the track finder on two streams,
+extrapolates each track to the calorimeter face, transports its covariance to
+that face as J C J^T + Q, and returns one record per track with the face
+position, the 2x2 covariance, the correlator bins that the 3-sigma box touches
+and a status word. The records leave in input order after a fixed latency.
+
+The partition is built as two levels in ASAP7 at 943 ps. The tile
+(``txp_tile``) does the arithmetic and is placed sixteen times. The top
+(``txp_top``) deals the tracks to the tiles, collects the records, and runs the
+register ring that loads the coefficient tables and reads the counters.
+
+This document is the reference for the RTL, the reference model and the
+testbenches. Every number that verification needs is given here once.
+doc/interface.rst describes the same behaviour from the ports and registers.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Logic
+   * - core clock
+     - ``clk``
+     - 943 ps in ``func``, 10 ns in ``shift``
+     - tiles and all top logic except the ring node
+   * - ring clock
+     - ``ring_clk``
+     - 20 ns in ``func``, 10 ns in ``shift``
+     - ring node and the ring side of the bridge
+
+The two clocks are asynchronous. Every register is clocked on the rising edge.
+In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous active-low inputs
+of the top. Each passes a two-stage synchronizer (``txp_reset_sync``) in its
+own domain, and every register that needs a reset uses the synchronized reset
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
+Datapath and table registers have no reset, except the data registers of the
+return path (see Return path).
+
+A core reset alone:
+
+* clears the dealers, the tile pipelines, the collectors, the counters and the
+  control register's counter state, and drops every track in flight;
+* holds ``trk0_ready`` and ``trk1_ready`` low while it lasts;
+* drives ``rec0_valid`` and ``rec1_valid`` low and ``rec0_data`` and
+  ``rec1_data`` to zero from the second clock edge after the synchronized reset
+  is asserted, until the first record of a track accepted after the reset;
+* leaves the coefficient tables unchanged;
+* drops a ring access pending across it (see Ring bridge).
+
+A ring reset alone returns the ring node to idle with ``ring_out_valid`` low,
+drops the frames inside the node and drops a ring access pending across it.
+The core logic, the tables and the counters are unchanged.
+
+Track and record formats
+------------------------
+
+A track is 336 bits. All fields are 16-bit two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Symbol
+   * - 15:0
+     - q/pT
+     - x0
+   * - 31:16
+     - phi0
+     - x1
+   * - 47:32
+     - cot theta
+     - x2
+   * - 63:48
+     - z0
+     - x3
+   * - 79:64
+     - d0
+     - x4
+   * - 80 + 16k + 15 : 80 + 16k
+     - covariance term k, in the order C00, C01, C02, C03, C04, C11, C12,
+       C13, C14, C22, C23, C24, C33, C34, C44 (k = 0 to 14)
+     - C
+   * - 335:320
+     - tag
+     -
+
+C is symmetric, so C(j,i) = C(i,j). phi0 is in turns, with one turn equal to
+2^16 LSBs, so the field covers the full circle and wraps. The other fields are
+in the track finder's units; the arithmetic below is exact in LSBs and needs no
+physical scale.
+
+A record is 144 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17:0
+     - face phi, 18-bit two's complement, wrapped to one turn
+   * - 35:18
+     - face eta, 18-bit two's complement
+   * - 53:36
+     - S00, 18-bit two's complement
+   * - 71:54
+     - S01, 18-bit two's complement
+   * - 89:72
+     - S11, 18-bit two's complement
+   * - 121:90
+     - bin mask, bit 8e + p for eta bin e and phi bin p
+   * - 137:122
+     - tag, copied from the track
+   * - 143:138
+     - status
+
+Status bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - position saturated
+     - P0 or P1 was clamped by sat18
+   * - 1
+     - covariance saturated
+     - w, any M term or any S term was clamped by sat18
+   * - 2
+     - negative variance
+     - S00 < 0 or S11 < 0
+   * - 3
+     - phi wrapped
+     - the 18-bit position P0 lies outside -2^15 to 2^15 - 1
+   * - 4
+     - beyond last edge
+     - \|cot theta\| is above the edges of bins 0 to 5
+   * - 5
+     - empty mask
+     - the bin mask is zero
+
+Coefficient table
+-----------------
+
+Each tile holds a table of 6 bins x 16 words x 16 bits (1,536 flip-flops). A
+word is addressed by the 7-bit tile address ``{bin[2:0], word[3:0]}``.
+Addresses with bin 6 or 7 hold nothing: a write there is ignored and a read
+returns zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+     - Format
+   * - 0 to 4
+     - J00 to J04
+     - signed, 14 fraction bits
+   * - 5 to 9
+     - J10 to J14
+     - signed, 14 fraction bits
+   * - 10, 11, 12
+     - m00, m01, m11
+     - signed
+   * - 13
+     - face phi offset o0, in face phi LSBs
+     - signed
+   * - 14
+     - face eta offset o1, in face eta LSBs
+     - signed
+   * - 15
+     - upper \|cot theta\| edge of the bin
+     - unsigned
+
+|eta| bin rule
+~~~~~~~~~~~~~~
+
+Let a = \|x2\| as a 17-bit unsigned number (\|-32768\| = 32768). The track
+uses the first bin b, in the order 0 to 5, whose edge word satisfies
+a <= edge(b), compared as unsigned numbers. If no bin qualifies, the track uses
+bin 5 and status bit 4 is set. The edges need not increase.
+
+Arithmetic
+----------
+
+Every multiplication is a signed 18 x 18 product of 18-bit operands, kept at
+its full 36 bits. A 16-bit value is sign-extended to 18 bits to become an
+operand. Every sum is accumulated at 40 bits; no sum in this section can
+overflow 40 bits. Two functions turn a sum v into a stored 18-bit result:
+
+* rnd(v, r) = floor((v + 2^(r-1)) / 2^r), rounding half up;
+* sat18(u) = u clamped to -2^17 to 2^17 - 1.
+
+With J, m and o the words of the track's bin, and C taken as the symmetric
+5x5 matrix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Definition
+     - Products
+   * - position P_a, a = 0, 1
+     - sat18(rnd(o_a * 2^14 + sum over j of J_aj x_j, 14))
+     - 10
+   * - w
+     - sat18(rnd(x0 * x0, 13))
+     - 1
+   * - Q_ab, ab = 00, 01, 11
+     - w * m_ab, kept at 36 bits
+     - 3
+   * - M_aj, a = 0, 1, j = 0 to 4
+     - sat18(rnd(sum over k of J_ak C_kj, 14))
+     - 50
+   * - S_ab, ab = 00, 01, 11
+     - sat18(rnd(sum over j of M_aj J_bj + Q_ab, 14))
+     - 15
+
+That is 79 products a track. A dot product may be split over two MAC rows; the
+round unit then adds the two 40-bit partial sums before rounding, which gives
+the same result as one row.
+
+Face position
+~~~~~~~~~~~~~
+
+face eta is P1. face phi is P0 wrapped to one turn: its low 16 bits taken as a
+signed number and sign-extended to 18 bits. Status bit 3 is set when P0 lies
+outside -2^15 to 2^15 - 1 before wrapping.
+
+Half-widths
+~~~~~~~~~~~
+
+The ellipse unit gives the 3-sigma half-widths h_phi from S00 and h_eta from
+S11 with the function hw(v):
+
+* If v <= 0, hw(v) = 0.
+* Otherwise let k be the smallest even number, from 0 to 16, for which
+  u = v * 2^k is at least 2^15 (u is then below 2^17). Let i = floor(u / 2^11),
+  from 16 to 63, and let T(i) be the integer nearest to sqrt((2i + 1) * 2^18).
+  Then hw(v) = floor(3 * T(i) / 2^(4 + k/2)).
+
+T(i) is a 48-entry constant table (T(16) = 2,941, T(32) = 4,128,
+T(63) = 5,770). hw is at most 1,081.
+
+Bin mask
+~~~~~~~~
+
+There are 8 phi bins p = 0 to 7 and 4 eta bins e = 0 to 3. They overlap their
+neighbours, and the phi bins wrap around the circle.
+
+* phi bin p has its centre at c_p = p * 8,192, taken modulo 2^16 as a signed
+  16-bit number, and a half-width of 5,120. It is touched when
+  \|wrap16(face_phi - c_p)\| <= 5,120 + h_phi, where wrap16(d) is d modulo
+  2^16 taken as a signed number from -2^15 to 2^15 - 1, and \|-2^15\| = 2^15.
+* eta bin e has its centre at c_e = -6,144 + 4,096 * e and a half-width of
+  2,560. It is touched when \|face_eta - c_e\| <= 2,560 + h_eta.
+* Bit 8e + p of the mask is set when both eta bin e and phi bin p are touched.
+
+Status bit 5 is set when the mask is zero.
+
+Tile
+----
+
+Ports
+~~~~~
+
+All tile ports are on the short edge that faces the spine. The tile registers
+every input at its port and drives every output from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``in_valid``, ``in_data``
+     - in
+     - 1, 336
+     - track
+   * - ``out_valid``, ``out_data``
+     - out
+     - 1, 144
+     - record; ``out_data`` is zero while ``out_valid`` is low
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 7, 16
+     - table access
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - table read data
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - four scan chains; ``scan_out`` is zero in the RTL
+
+The parameter ``MULTIPLIERS`` (6 to 10, default 8) sets the number of MAC
+rows. The initiation interval is II = ceil(79 / MULTIPLIERS): 14 at 6, 12 at 7,
+10 at 8, 9 at 9 and 8 at 10.
+
+Windows
+~~~~~~~
+
+Let E0 be the first clock edge at which the tile samples ``rst_n`` high after a
+reset. The tile's windows start at the edges E0 + k * II, k >= 0. A track is
+started when ``in_valid`` is sampled high at a window start. ``in_valid`` at
+any other edge is ignored. While ``rst_n`` is sampled low the tile starts
+nothing, and every track in flight is dropped.
+
+Latency
+~~~~~~~
+
+A track sampled at edge n gives ``out_valid`` high, with its record on
+``out_data``, as sampled at edge n + LT, where LT is a constant of
+``MULTIPLIERS``. LT is at most 34 at 8 and at 10 multipliers. The value of LT
+for each setting is listed in the table of the section Latency budget.
+
+Table access
+~~~~~~~~~~~~
+
+A request is sampled at edge n when ``cfg_valid`` is high. With ``cfg_write``
+high, ``cfg_wdata`` is written to ``cfg_addr``; a track started at or after
+edge n + 1 sees the new value. With ``cfg_write`` low, the word at
+``cfg_addr`` is on ``cfg_rdata`` as sampled at edge n + 2. ``cfg_rdata`` is
+zero at every other edge. A write to a table word while a track of that tile is
+in flight gives that track either the old or the new value of the word.
+
+Top
+---
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     -
+     - west, at the spine
+   * - ``trk0_valid``, ``trk0_data``, ``trk1_valid``, ``trk1_data``
+     - in
+     - 1, 336
+     - clk
+     - west
+   * - ``trk0_ready``, ``trk1_ready``
+     - out
+     - 1
+     - clk
+     - west
+   * - ``rec0_valid``, ``rec0_data``, ``rec1_valid``, ``rec1_data``
+     - out
+     - 1, 144
+     - clk
+     - east
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1, 1
+     -
+     - north
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ring_clk
+     - north
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ring_clk
+     - north
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 20
+     -
+     - west
+   * - ``scan_out``
+     - out
+     - 20
+     -
+     - east
+
+Scan chain c of the top, for c = 0 to 15, runs through the four chains of
+tile c in order. Chains 16 to 18 hold the top's core-clock registers and chain
+19 its ring-clock registers. In the RTL ``scan_out`` is zero.
+
+Track streams
+~~~~~~~~~~~~~
+
+A track is transferred on stream s at an edge where ``trks_valid`` and
+``trks_ready`` are both sampled high. ``trks_ready`` is driven from a register.
+Stream 0 is dealt to tiles 0 to 7 (the north row) and stream 1 to tiles 8 to
+15 (the south row); below, tile i of a row means tile i or tile 8 + i.
+
+The dealer of each row deals the transferred tracks to tiles 0, 1, ..., 7, 0,
+... in turn, starting with tile 0 after a core reset. It raises ``trks_ready``
+for an edge only when the tile next in turn will be at a window start as the
+track reaches it, and only while the stream's enable bit is set and the core is
+out of reset. A transferred track is therefore never held in a queue.
+
+Tile reset offsets
+~~~~~~~~~~~~~~~~~~
+
+The top releases the reset of tile i of each row o_i cycles after its own
+synchronized core reset is released, with o = 0, 1, 2, 3, 5, 6, 7, 8 for
+i = 0 to 7. A track transferred at edge t reaches the port of tiles 0 to 3 at
+edge t + 1 and that of tiles 4 to 7 at edge t + 2 (after the mid-row stage), so
+at full rate a row accepts tracks in eight consecutive cycles out of every II,
+and the partition sustains 16 / II tracks a cycle (1.6 at 8 multipliers).
+
+Return path
+~~~~~~~~~~~
+
+Each row returns its records on an AND-OR chain beside the tiles. Each tile's
+``out_data`` is ANDed with its ``out_valid`` where it joins the chain. The
+records of tiles 0 to 3 pass a mid-row register, and the chain ends in the
+output register at the east edge that drives ``recs_valid`` and ``recs_data``.
+At most one valid record is on a chain in any cycle. Every data register of the
+return path loads on its incoming valid or its own valid, so it loads zeros once
+after each record, and is cleared to zero by the core reset. ``recs_data`` is
+zero whenever ``recs_valid`` is low. There is no ready: the receiver takes a
+record in every cycle.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+A track transferred at edge t leaves as a record sampled high on
+``recs_valid`` at edge t + L, with L = LT + 3: the port register, the mid-row
+stage (on the way in for tiles 4 to 7, on the way out for tiles 0 to 3) and the
+output register. L is the same for every track, at any traffic pattern, and is
+at most 40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MULTIPLIERS
+     - II
+     - LT
+     - L
+     - tracks per 1,000 cycles
+   * - 6
+     - 14
+     - set by the RTL
+     - LT + 3
+     - 1,142
+   * - 8
+     - 10
+     - set by the RTL
+     - LT + 3
+     - 1,600
+   * - 10
+     - 8
+     - set by the RTL
+     - LT + 3
+     - 2,000
+
+Register ring
+-------------
+
+The ring carries 16-bit words with a valid flag, in the ring clock domain. A
+frame is a run of exactly three valid words: header, address and data. Frames
+are separated by at least one idle cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 15:12
+     - hop count
+   * - 11
+     - write (1) or read (0)
+   * - 10
+     - done: the addressed node has acted on the frame
+   * - 9
+     - error: the access was not performed, or not confirmed
+   * - 8:0
+     - forwarded unchanged
+
+The node delays every word by exactly 12 ring cycles from ``ring_in`` to
+``ring_out``: a word sampled at ring edge r is driven from the output register
+so that it is sampled at ring edge r + 12. ``ring_out_data`` is zero when
+``ring_out_valid`` is low. The node takes the cycles it spends in reset as idle.
+
+A run is a frame when the cycle before its first word was idle, it has exactly
+three words and the cycle after it is idle. The node forwards every run that is
+not a frame unchanged. For a frame:
+
+* with a hop count other than zero, it forwards the frame with the hop count
+  reduced by one and does nothing else;
+* with a hop count of zero and done set, it forwards the frame unchanged;
+* with a hop count of zero and done clear, it acts on the frame: it passes the
+  access to the core side, sets done, and, for a read, replaces the data word
+  with the read value. If the core side has not answered by the time the
+  header leaves the node, error is set instead, and for a read the data word
+  is forwarded unchanged.
+
+Ring bridge
+~~~~~~~~~~~
+
+The bridge passes one access at a time from the ring node to the core side
+with a toggle request and acknowledge and held request and response registers.
+The node issues the request in the ring cycle after it has seen the idle that
+follows the frame, and only when the bridge is joined and idle. Otherwise the
+frame gets the error flag at once and nothing is performed.
+
+Each reset is carried into the other domain and held there until that domain
+acknowledges it. While either reset, or its carried copy, is active, both sides
+clear their toggles and the values they have seen, ignore toggle changes, and
+the bridge is not joined. The rules that follow:
+
+* A frame whose error flag is clear was performed exactly once.
+* A core reset that starts while an access is pending gives its frame the
+  error flag. The access may have been performed before the reset took hold. It
+  is never performed after the reset.
+* A ring reset that starts while an access is pending loses the frame. The
+  access may have been performed before the reset took hold. It is never
+  performed after the reset.
+* After a ring reset of at least four ring cycles, a frame whose first word is
+  sampled at the first ring edge after the reset ends is served normally.
+* After a core reset ends, the bridge rejoins within 8 ring cycles. A frame
+  whose first word arrives earlier may return the error flag, without the
+  access. A frame whose first word arrives later is served.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are 16 bits. Unlisted addresses read zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000
+     - control
+     - read, write
+     - bit 0 stream 0 enable, bit 1 stream 1 enable, both 0 after a core
+       reset; bit 2 counter clear, writing 1 clears every counter and every
+       latched high half, and reads 0
+   * - 0x0001
+     - status
+     - read
+     - bit 0 stream 0 has tracks in flight, bit 1 stream 1 has tracks in flight
+   * - 0x0010 + 8s + 2c
+     - counter c of stream s, low half
+     - read
+     - bits 15:0; the read latches bits 31:16 for the high half
+   * - 0x0011 + 8s + 2c
+     - counter c of stream s, high half
+     - read
+     - the bits 31:16 latched by the last read of the low half
+   * - 0x1000 + 128i + a
+     - table word a of tile i
+     - read, write
+     - i = 0 to 15, a as in Coefficient table
+   * - 0x1800 + a
+     - table word a of every tile
+     - write
+     - writes all sixteen tables at once; reads zero
+
+The counters are 32 bits and wrap. c = 0 counts tracks transferred, 1 records
+sent, 2 cycles in which ``trks_valid`` was high and ``trks_ready`` low, and 3
+records with status bit 0 or 1 set. A counter clear in the same cycle as an
+increment wins. The core reset clears the counters, the latched halves and the
+control register.
+
+Software disables a stream and waits for its status bit to clear before it
+reloads that stream's tables.
