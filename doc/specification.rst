@@ -228,22 +228,26 @@ With J, m and o the words of the track's bin, and C taken as the symmetric
      - sat18(rnd(sum over j of M_aj J_bj + Q_ab, 14))
      - 15
 
-That is 79 products a track. A dot product may be split over two MAC rows; the
-round unit then adds the two 40-bit partial sums before rounding, which gives
-the same result as one row.
+That is 79 products a track. In every product one operand is a 16-bit word
+(x, C, J or m) and the other is at most 18 bits, so the extreme products are
+-2^17 x -2^15 and (2^17 - 1) x -2^15. w is a rounded square and never
+negative. A dot product may be split over two MAC rows; the round unit then
+adds the two 40-bit partial sums before rounding, which gives the same result
+as one row.
 
 Face position
 ~~~~~~~~~~~~~
 
 face eta is P1. face phi is P0 wrapped to one turn: its low 16 bits taken as a
-signed number and sign-extended to 18 bits. Status bit 3 is set when P0 lies
-outside -2^15 to 2^15 - 1 before wrapping.
+signed number and sign-extended to 18 bits. Status bit 3 is set when the
+saturated P0 lies outside -2^15 to 2^15 - 1. A clamped P0 therefore also sets
+bit 3, and a clamped P1 lies outside every eta bin and also sets bit 5.
 
 Half-widths
 ~~~~~~~~~~~
 
-The ellipse unit gives the 3-sigma half-widths h_phi from S00 and h_eta from
-S11 with the function hw(v):
+The ellipse unit gives the 3-sigma half-widths h_phi from the saturated S00
+and h_eta from the saturated S11 with the function hw(v):
 
 * If v <= 0, hw(v) = 0.
 * Otherwise let k be the smallest even number, from 0 to 16, for which
