@@ -14,8 +14,9 @@ The partition is built as two levels in ASAP7 at 943 ps. The tile
 register ring that loads the coefficient tables and reads the counters.
 
 This document is the reference for the RTL, the reference model and the
-testbenches. Every number that verification needs is given here once.
-doc/interface.rst describes the same behaviour from the ports and registers.
+testbenches. Every number that verification needs is given here once. The
+interface specification describes the same behaviour from the ports and
+registers.
 
 Clocks, modes and resets
 ------------------------

@@ -1,0 +1,193 @@
+Mulhouse-TXP design review
+==========================
+
+The plan of Mulhouse-TXP was reviewed against the requirements before design
+work started. The review looked for three kinds of failure (ordinary
+operation, limits and mode changes, and budgets), worked concrete cases
+through the plan step by step, and kept only faults that a failing case shows.
+The specification carries the fixes. The tables below give each finding, its
+fix and the test or run that covers it. A run marked open belongs to a later
+stage of the flow and has not been run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The clock budget balanced the top's registers with the tile ``clk``
+       pins (about 330 ps) while the tile registers sit a tile tree later
+       (about 570 ps), so every tile input fed from a spine register missed
+       hold at FF by about 100 ps.
+     - Absolute arrival windows from the ``clk`` port: tile pins at 280 to
+       320 ps, tile registers 200 to 240 ps after their pin, and every
+       register of both levels at 490 to 580 ps. Skew is one window over both
+       levels and is measured on the flat design.
+     - Flat insertion and skew script at SS and FF on the routed design
+       (open). Flat hold at FF (open). Hold buffer count of the top in its run
+       record (open).
+   * - DR-2
+     - high
+     - A static schedule that overlaps track n + 1 with track n at a fixed
+       offset loses operations of track n, or collides with another tile's
+       record on the return chain, when a tile's next track comes later than
+       II cycles.
+     - Each tile's window runs freely from its reset, and the dealer raises
+       ready only when the tile next in turn will be at a window start as the
+       track reaches it.
+     - Top bench, run gaps (random gaps and sparse traffic, bit-exact, latency
+       spread 0, an assertion that no two valid records meet on a return
+       chain). Tile bench, run random.
+   * - DR-3
+     - high
+     - With one held set of J, noise coefficients and offsets, a track in a
+       different bin overwrites the set while the S phase of the track before
+       still reads it, giving S(n) = M(n) J(n + 1)^T.
+     - J, noise coefficients and offsets are held two deep by track parity,
+       and C and x two deep unless the M phase ends within II cycles.
+     - Tile bench, runs bins and vectors, at MULTIPLIERS 6, 8 and 10.
+   * - DR-4
+     - medium
+     - Return and output registers gated by valid keep the last record, so
+       ``recs_data`` is not zero while ``recs_valid`` is low and stale mid-row
+       data is ORed into the records of tiles 4 to 7.
+     - Tile data is ANDed with its valid at the chain, and every return
+       register loads on its incoming valid or its own valid, so it loads
+       zeros once after each record.
+     - Every run of both benches checks in every cycle that the data is zero
+       while valid is low. The benches run on the netlists from random initial
+       states at sign-off. A start from all ones is not run yet (open).
+   * - DR-5
+     - medium
+     - After a core reset alone with a ring write pending, the frame returns
+       with the error flag and the core side then performs the write anyway.
+     - Toggle request and acknowledge with held registers. A request pending
+       across a reset of either domain is dropped, never performed late, and
+       its frame carries the error flag.
+     - Top bench, run core_reset (reset during a ring write and a ring read,
+       a ring access in the first cycle after the reset ends).
+   * - DR-6
+     - medium
+     - A ring reset asserted or released mid-frame makes the node take a data
+       word as a header, or forward a cut frame that the other partition then
+       performs.
+     - Frames are runs of three words between idle cycles. The node acts only
+       on a whole run seen from its first word, forwards every other run
+       unchanged and drives no valid word in reset.
+     - Top bench, run ring_reset (reset asserted and released mid-frame, a
+       frame in the first cycle after the reset). Top bench, run rings (runs
+       that are not frames, hop counts other than zero).
+   * - DR-7
+     - medium
+     - A 32-bit counter read as two halves a few ring cycles apart is 65,536
+       too high when the low half wraps between the two reads.
+     - A read of the low half latches the high half, and the interface gives
+       the reading order.
+     - Top bench, run rings (a counter read across a wrap of the low half).
+   * - DR-8
+     - medium
+     - In the carry-save fallback, two 36-bit product words that are right
+       modulo 2^36 sign-extend to a wrong 40-bit value (1 becomes 1 - 2^36),
+       and the S sums carry the error through rounding.
+     - Both product words are formed at 40 bits with the sign correction
+       carried to bit 39. The slice script covers the extra registers.
+     - Tile bench, run extremes (operands at -2^17 and 2^17 - 1, 1 x 1 and
+       0 x any, in every MAC row). Model self-checks (saturation at both
+       rails).
+   * - DR-9
+     - medium
+     - A spine 30 um tall gives about 750 usable M4 and M6 tracks after
+       derating and straps for about 1,050 bus wires, so global routing
+       overflows or spills onto the M6 that feeds the tiles' power.
+     - The spine is about 45 um tall, derived in the floorplan from the
+       derated M2, M4 and M6 tracks with the power straps counted.
+     - Spine track budget in the floorplan document. Top global route with no
+       overflow, checked against the congestion map (open).
+   * - DR-10
+     - medium
+     - The nearest-size rule can pick 6 or 7 multipliers, whose throughput
+       (1,142 or 1,333 tracks per 1,000 cycles) fails a goal written for 8.
+     - The throughput goal is 16,000 / II of the MULTIPLIERS value that the
+       first synthesis fixes, and every value from 6 to 10 stays buildable.
+     - Top bench, run workload (``FIGURE tracks_per_kcycle`` equal to 16,000
+       / II, rounded down). Both benches at MULTIPLIERS 6, 8 and 10.
+
+The review also checked these and found them sound: 79 products a track
+and II of 14, 10 and 8 at 6, 8 and 10 multipliers, the track, record and
+table bit maps, the 40-bit accumulator headroom, the split of the latency into
+the top's stages and at most 34 cycles in the tile, the input order kept by
+one extra stage for every tile on the way in or out, the tile outline and its
+pin count, the channel widths and the split of the IR drop between the levels.
+
+Second review
+-------------
+
+The revised plan was reviewed again in the same way. The second review found
+five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - high
+     - With phi treated as a plain number, a track near +pi or -pi that bends
+       across the seam gives a face phi out of range, and a box at the seam
+       misses the phi bins on the far side.
+     - phi is in turns, with one turn equal to 2^16 LSBs. Face phi is wrapped
+       to one turn (status bit 3 records the wrap), and the phi bins are
+       compared modulo 2^16.
+     - Model self-checks, ``model/test_txp_model.py`` (phi near +pi and -pi,
+       a box at the seam). Tile bench, run vectors (directed wrap and seam
+       cases).
+   * - R2-2
+     - high
+     - Top port delays counted from the ``clk`` port ignore the clock
+       insertion of the neighbouring partitions, so their registers and this
+       block's registers are timed on different edges.
+     - Port budgets count from the mean clock arrival at the registers
+       (``at_mean_arrival``), which puts the registers outside on the same
+       window as this block's registers.
+     - Sign-off timing of the top with its port budgets at SS and FF (open).
+       Flat insertion and skew script (open).
+   * - R2-3
+     - medium
+     - A reset of one domain alone clears its toggle, which the other domain
+       sees as a new request or acknowledge.
+     - Each reset is carried into the other domain and held there until that
+       domain acknowledges it. Both sides clear their toggles and ignore
+       toggle changes while either reset is active.
+     - Top bench, runs core_reset and ring_reset (each reset alone during an
+       access, and an access in the first cycle after each reset ends).
+   * - R2-4
+     - high
+     - With tile windows one cycle apart, the mid-row stage puts the transfer
+       slot of tile 4 on the slot of tile 3, so the dealer misses tile 4's
+       window every round and the throughput halves.
+     - The tiles of a row come out of reset at the offsets 0, 1, 2, 3, 5, 6,
+       7 and 8 cycles, so a row takes eight tracks in eight consecutive cycles.
+     - Top bench, run workload (``FIGURE tracks_per_kcycle`` at 16,000 / II).
+       Top bench, run gaps.
+   * - R2-5
+     - medium
+     - After a core reset that drops the tracks in flight, or from power-up,
+       the return data registers load nothing until the next record, so the
+       record data is not zero while valid is low.
+     - The data registers of the return path have a synchronous reset to
+       zero.
+     - Top bench, run core_reset (record data zero in every cycle after the
+       reset). The benches on the netlists from random initial states at
+       sign-off.
