@@ -232,9 +232,9 @@ With J, m and o the words of the track's bin, and C taken as the symmetric
 That is 79 products a track. In every product one operand is a 16-bit word
 (x, C, J or m) and the other is at most 18 bits, so the extreme products are
 -2^17 x -2^15 and (2^17 - 1) x -2^15. w is a rounded square and never
-negative. A dot product may be split over two MAC rows; the round unit then
-adds the two 40-bit partial sums before rounding, which gives the same result
-as one row.
+negative. A dot product may be split over two MAC rows; the second row then
+continues from the first row's 40-bit sum, which gives the same result as one
+row.
 
 Face position
 ~~~~~~~~~~~~~
@@ -340,6 +340,33 @@ A track sampled at edge n gives ``out_valid`` high, with its record on
 ``out_data``, as sampled at edge n + LT, where LT is a constant of
 ``MULTIPLIERS``. LT is at most 34 at 8 and at 10 multipliers. The value of LT
 for each setting is listed in the table of the section Latency budget.
+
+Pipeline and schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+The 79 products of a track form 16 dot-product jobs: P0 and P1 (5 products,
+with the offset preloaded), w (1), M00 to M14 (10 jobs of 5) and S00, S01 and
+S11 (5 products of M and J, then w times m). The jobs are laid end to end over
+the MAC rows in a fixed order for each setting, II slots to a row, so a job
+that runs past the end of row r continues on row r + 1 in the next window,
+starting from row r's sum. Every accumulator starts at 2^13 (P at
+o * 2^14 + 2^13), so the round unit drops 14 bits and clamps; the w product
+uses 2 * x0 as one operand, which makes rnd(x0 * x0, 13) the same 14-bit
+rounding.
+
+With n the edge that starts a track, a product in slot t of the track's
+schedule loads its operands at edge n + 3 + t, its product register at
+n + 4 + t and its accumulator at n + 5 + t. A result register loads at
+n + 6 + t for the job's last product, and an S product can read it from slot
+t + 4. P, w and M start in the track's first window. Each S job is delayed by
+whole windows until its operands are ready, so the S phase of one track
+overlaps the M phase of the next. J, m and the offsets are held in two copies
+that move on once a window; x and C come from the port register in the first
+window and from one hold copy after it.
+
+The record stage loads one edge after the last S result, the half-widths and
+bin distances one edge later, the bin touches one more, and the output
+register four edges after the last S result.
 
 Table access
 ~~~~~~~~~~~~
@@ -471,19 +498,33 @@ at most 40.
      - tracks per 1,000 cycles
    * - 6
      - 14
-     - set by the RTL
-     - LT + 3
+     - 26
+     - 29
      - 1,142
+   * - 7
+     - 12
+     - 25
+     - 28
+     - 1,333
    * - 8
      - 10
-     - set by the RTL
-     - LT + 3
+     - 26
+     - 29
      - 1,600
+   * - 9
+     - 9
+     - 25
+     - 28
+     - 1,777
    * - 10
      - 8
-     - set by the RTL
-     - LT + 3
+     - 25
+     - 28
      - 2,000
+
+The partition is built with 10 multipliers, the setting whose first synthesis
+came nearest the planned 30,000 cells a tile. Its throughput goal is therefore
+2,000 tracks per 1,000 cycles and its latency 28 cycles.
 
 Register ring
 -------------

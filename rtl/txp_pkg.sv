@@ -1,7 +1,7 @@
 // Mulhouse-TXP constants
 
 `ifndef TXP_MULTIPLIERS
-`define TXP_MULTIPLIERS 8
+`define TXP_MULTIPLIERS 10
 `endif
 
 package txp_pkg;
