@@ -1,0 +1,293 @@
+Top floorplan
+=============
+
+The top (``txp_top``) places its sixteen tiles in two rows of eight, with a
+west-to-east spine between the rows. The north row (tiles 0 to 7) is placed
+R0 and the south row (tiles 8 to 15) MX, so every tile has its pin edge
+against the spine. The spine carries every tile port and holds all of the
+top's own logic. Tracks enter from the west edge, records leave from the east
+edge and the register ring reaches the north edge.
+
+Die
+---
+
+The die follows from the tile outline, which the tile's abstract view gives,
+and from four settings of the top's flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - spine height
+     - 45.36 um (168 rows)
+     - track budget below
+   * - narrowest channel
+     - 3.6 um
+     - keeps the tiles' edges apart and leaves room for the ring wires
+   * - west and east margins
+     - 2.16 um
+     - keeps the outer tiles off the die edge
+   * - north and south margins
+     - 2.70 um
+     - keeps the tiles off the die edge
+
+The column pitch is the tile width plus the narrowest channel, rounded up to a
+multiple of 0.432 um. That is the common pitch of the placement sites and of
+the M3 and M5 tracks, so every tile pin lands on a track of the top and every
+column starts on a site. With the current tile view (51.84 x 103.68 um) you
+get:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - column pitch
+     - 55.728 um
+   * - channel between neighbouring tiles
+     - 3.888 um
+   * - die width, 2 x 2.16 + 7 x 55.728 + 51.84
+     - 446.256 um
+   * - die height, 2 x 2.70 + 2 x 103.68 + 45.36
+     - 258.12 um
+   * - spine
+     - y = 106.38 to 151.74 um
+
+The channels stay well under the specification's 12 um. A 55 x 110 um tile
+gives a die of about 470 x 270 um.
+
+Spine height
+~~~~~~~~~~~~
+
+About 1,050 wires cross the spine between tiles 1 and 2: the two 336-bit
+broadcast buses, the two 145-bit return chains, the table access bus and the
+tiles' valid and reset lines. The spine runs west to east, so these wires use
+the horizontal layers M2, M4 and M6. M8 carries only supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks per um
+     - Supply straps
+     - Router derate
+     - Usable tracks per um
+   * - M2
+     - 0.036
+     - 25.9
+     - rail under one track of seven: 22.2 left
+     - 50 %
+     - 11.1
+   * - M4
+     - 0.048
+     - 20.8
+     - none
+     - 25 %
+     - 15.6
+   * - M6
+     - 0.064
+     - 15.6
+     - a strap every 5.4 um takes 6 of 84 tracks: 14.5 left
+     - 25 %
+     - 10.9
+   * - total
+     -
+     -
+     -
+     -
+     - 37.6
+
+M2 is derated by half because the spine cells need it for pin access. The
+derates are the ones the global router is given, so its congestion map and
+this budget count the same tracks.
+
+The crossing buses should take no more than about 60 % of the usable tracks.
+The rest is left for the spine's own nets (about 13,000 cells) and for the
+drops into the 534 pins along each tile edge. 1,050 / (0.6 x 37.6) = 46.5 um,
+and 168 rows (45.36 um) put the crossing at 62 %. M6 over the tiles stays
+open to the long buses if the spine runs short.
+
+Tiles
+-----
+
+The floorplan script finds the sixteen ``txp_tile`` instances and numbers each
+one by the top scan chain that enters it, because top chain c runs through
+tile c. It places tile c (c = 0 to 7) R0 with its lower edge on the top of
+the spine, and tile 8 + c MX with its upper edge on the bottom of the spine,
+both at x = 2.16 + c x 55.728 um, and fixes them. The rows outside the spine
+are removed, so no standard cell stands over a tile or in a channel. Rows
+within 1.08 um of a tile edge are cut as well, which keeps the tile pins free
+for the router.
+
+Pins
+----
+
+Pins on the west and east edges are on M4 and M6, those on the north edge on
+M5 and M7. The placer chooses the order within each stretch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Stretch
+   * - ``clk``
+     - west
+     - middle of the spine, 1 um
+   * - ``rst_n``, ``scan_en``
+     - west
+     - 1 to 4 um below the middle
+   * - ``trk0_ready``, ``trk0_valid``, ``trk0_data``
+     - west
+     - upper half of the spine and 8 um above it
+   * - ``trk1_data``, ``trk1_valid``, ``trk1_ready``
+     - west
+     - lower half of the spine and 8 um below it
+   * - ``scan_in``
+     - west
+     - 8 to 14 um below the spine
+   * - ``rec0_valid``, ``rec0_data``
+     - east
+     - upper half of the spine and 4 um above it
+   * - ``rec1_data``, ``rec1_valid``
+     - east
+     - lower half of the spine and 4 um below it
+   * - ``scan_out``
+     - east
+     - 4 to 10 um below the spine
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - north
+     - 24 um centred on the die
+
+Stream 0 serves the north row and stream 1 the south row, so each stream keeps
+to its own half of the spine from its pins to its tiles.
+
+Spine logic
+-----------
+
+The pipeline registers of each stream are placed by script in bit order, in
+columns that fill the stream's half of the spine, and fixed before global
+placement. Each bit then leaves its register on its own tracks. The placer
+puts the rest of the logic. It puts the ring node, the bridge and the register
+block within about 40 um of the middle of the spine. They are not fenced,
+because a fence at the middle crowds the table access bus into the mid-row
+register columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Per stream
+     - Place
+   * - port register (``port_data``)
+     - 336
+     - 5 columns from the west edge
+   * - mid-row broadcast stage (``far_data``, ``far_valid``)
+     - 340
+     - 5 columns west of the centre
+   * - mid-row return register (``mid_data``, ``mid_valid``)
+     - 145
+     - 2 columns east of the centre
+   * - output register (``rec_data``, ``rec_valid``)
+     - 145
+     - 2 columns at the east edge
+
+The return chain must join each tile's record beside that tile, so that one
+145-bit chain of each row crosses each channel. If the records of a half row
+meet only in the gates in front of the mid-row or output register, up to three
+records of each row run side by side, and the crossing grows by up to 580
+wires.
+
+Clock plan
+----------
+
+The core clock enters at the middle of the spine on the west edge. A balanced
+trunk runs along the spine to its middle, and an H-tree along the spine has
+one tap for each tile column, which feeds the ``clk`` pins of the north and
+south tile of that column. Each tile builds its own tree from its pin. The
+spine's registers hang on a branch that is delayed until they are clocked
+with the tile registers, not with the tile pins, because every port path of
+the spine runs between a spine register and a tile register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival of the clock from the ``clk`` port, SS
+     - Window
+   * - tile ``clk`` pins
+     - 280 to 320 ps
+   * - tile registers, after their tile pin
+     - 200 to 240 ps
+   * - every register, tile and top
+     - 490 to 580 ps
+   * - the specification's limit
+     - 590 ps at most, spread 100 ps at most
+
+Until the tree is built, the top's flow times every top register at 535 ps,
+the middle of the register window. It times the tile ``clk`` pins earlier by
+the part of the tile's tree that the tile's timing views already hold, so the
+tile registers land in the same window. Views of the placed tile hold no tree
+and their pins are taken at 535 ps. For views of the routed tile, set
+``TOP_TILE_VIEW_INSERTION`` in the top's flow settings to the tile's measured
+insertion delay.
+
+Power plan
+----------
+
+The top has an M8 and M9 mesh with its supply pins on M9. M6 and M7 straps
+take the mesh down to the tiles' M5 straps and to the spine, where M5 straps
+feed the M1 and M2 rails. Every layer has one VDD and one VSS strap in each
+10.8 um, 5.4 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rails of the spine rows
+   * - M5
+     - vertical
+     - 0.12
+     - spine only (the tiles have their own M5 straps)
+   * - M6
+     - horizontal
+     - 0.288
+     - whole die, joins M5 to M7
+   * - M7
+     - vertical
+     - 0.544
+     - whole die
+   * - M8
+     - horizontal
+     - 1.6
+     - whole die
+   * - M9
+     - vertical
+     - 1.6
+     - whole die, supply pins
+
+The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one of
+0.114 um, because the default pitches break the V6 cut spacing and the GDS
+check on V8. Signals route on M1 to M7, so the mesh layers hold no signal.
+
+The specification allows 2 % static drop on each supply. The tile takes 0.5 %
+from its M5 straps to its cells, and the top takes 1.5 % from its M9 pins to
+the tiles' M5 straps and the spine rails.
+
+Checking the floorplan
+----------------------
+
+``make top-place`` places the top and writes, in ``build/txp_top/place/``, the
+placed DEF, a picture, the timing reports, the global routing congestion
+report, a map of horizontal track use in the spine (``congestion.png``) and
+the wires that cross each channel on M2, M4 and M6 (``spine_tracks.txt``)
+against the usable tracks of the budget above. Between tiles 1 and 2 you
+should find about 1,050 wires, or 62 % of the 1,706 usable tracks.
