@@ -44,7 +44,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_LIB_SS)
 	@mkdir -p $(@D)
 	set -o pipefail; gatesyn --top txp_top $(addprefix --lib ,$(TOP_CELL_LIBS) $(TOP_TILE_LIB_SS)) \
 	  --sdc $(TOP_SDC) --sdc-dir /opt/signoff --threads $(TOP_THREADS) \
-	  $(addprefix --dont-use ,$(TOP_DONT_USE)) --same-polarity --registers keep \
+	  $(addprefix --dont-use ,$(TOP_DONT_USE)) --same-polarity --registers keep --keep txp_return_link \
 	  --stat $(@D)/stat.txt -o $@.tmp $(TOP_RTL) 2>&1 | tee $(@D)/synth.log
 	mv $@.tmp $@
 
