@@ -629,8 +629,7 @@ read returns zero.
    * - Requests
      - Outcome
    * - table write at edge n and a track started at or before edge n
-     - The track uses either the old or the new value of the word for all of
-       its arithmetic.
+     - The track uses either the old or the new value of the word.
    * - table write at edge n and a track started at edge n + 1 or later
      - The track uses the new value.
    * - table write at edge n and a read of the same word at edge n + 1 or
@@ -639,4 +638,5 @@ read returns zero.
    * - track or table request at E0, the first edge after the reset
      - Served normally. A track at E0 starts the first window.
    * - table request while ``rst_n`` is sampled low
-     - Ignored. A write leaves the table unchanged, and a read returns zero.
+     - Served as at any other time. The table and its access port have no
+       reset, so the table can be loaded while the tile is held in reset.

@@ -51,7 +51,9 @@ A core reset alone:
 
 * clears the dealers, the tile pipelines, the collectors, the counters and the
   control register's counter state, and drops every track in flight;
-* holds ``trk0_ready`` and ``trk1_ready`` low while it lasts;
+* holds ``trk0_ready`` and ``trk1_ready`` low from the second clock edge after
+  the synchronized reset is asserted until the streams are enabled again
+  (a track transferred in the two edges before is dropped);
 * drives ``rec0_valid`` and ``rec1_valid`` low and ``rec0_data`` and
   ``rec1_data`` to zero from the second clock edge after the synchronized reset
   is asserted, until the first record of a track accepted after the reset;
@@ -376,7 +378,9 @@ high, ``cfg_wdata`` is written to ``cfg_addr``; a track started at or after
 edge n + 1 sees the new value. With ``cfg_write`` low, the word at
 ``cfg_addr`` is on ``cfg_rdata`` as sampled at edge n + 2. ``cfg_rdata`` is
 zero at every other edge. A write to a table word while a track of that tile is
-in flight gives that track either the old or the new value of the word.
+in flight gives that track either the old or the new value of the word. The
+table and its access port have no reset, and access goes on while the tile is
+held in reset.
 
 Top
 ---
@@ -572,9 +576,14 @@ Ring bridge
 
 The bridge passes one access at a time from the ring node to the core side
 with a toggle request and acknowledge and held request and response registers.
-The node issues the request in the ring cycle after it has seen the idle that
-follows the frame, and only when the bridge is joined and idle. Otherwise the
-frame gets the error flag at once and nothing is performed.
+For a header sampled at ring edge r, the node samples the idle that follows the
+frame at r + 3 and toggles the request at r + 6, but only when the bridge is
+joined and idle. Otherwise the frame gets done and error at once and nothing
+is performed. The core side performs every access 5 core edges after it sees
+the request and answers about 9 core cycles after the toggle, well inside the
+node's deadline: the answer must reach the node's first synchronizer stage by
+ring edge r + 8, so that the header, loaded into the output register at r + 11,
+carries its flags.
 
 Each reset is carried into the other domain and held there until that domain
 acknowledges it. While either reset, or its carried copy, is active, both sides
@@ -615,7 +624,9 @@ Addresses are 16 bits. Unlisted addresses read zero and ignore writes.
    * - 0x0001
      - status
      - read
-     - bit 0 stream 0 has tracks in flight, bit 1 stream 1 has tracks in flight
+     - bit 0 stream 0 has tracks in flight, bit 1 stream 1 has tracks in
+       flight (tracks transferred minus records sent, two core cycles late;
+       a counter clear does not change it)
    * - 0x0010 + 8s + 2c
      - counter c of stream s, low half
      - read
@@ -631,7 +642,8 @@ Addresses are 16 bits. Unlisted addresses read zero and ignore writes.
    * - 0x1800 + a
      - table word a of every tile
      - write
-     - writes all sixteen tables at once; reads zero
+     - writes all sixteen tables at once; a read returns zero without a tile
+       access
 
 The counters are 32 bits and wrap. c = 0 counts tracks transferred, 1 records
 sent, 2 cycles in which ``trks_valid`` was high and ``trks_ready`` low, and 3
@@ -641,3 +653,37 @@ control register.
 
 Software disables a stream and waits for its status bit to clear before it
 reloads that stream's tables.
+
+Physical targets
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - core clock insertion, from the top's ``clk`` port to every register of
+       both levels, at SS and FF
+     - at most 590 ps
+   * - spread of those arrivals (one window over both levels, measured flat)
+     - at most 100 ps
+   * - arrival windows at SS
+     - tile ``clk`` pins 280 to 320 ps, tile registers 200 to 240 ps after
+       their pin, every register 490 to 580 ps
+   * - SLVT cells at each level
+     - at most 35% of the cells
+   * - static IR drop
+     - 0.5% in the tile and 1.5% at the top, 2% in all
+   * - tile outline
+     - 2:1, at 58% starting utilization
+   * - channels between neighbouring tiles
+     - at most 12 um
+   * - routing layers
+     - tile M1 to M5 with supply straps on M5; top M1 to M7, M8 and M9 for
+       supply
+   * - scripted MAC-row registers off their slice, after detailed placement
+       and after every repair step
+     - none
+
+The floorplan document derives the die, the spine and the clock plan from
+these targets.
