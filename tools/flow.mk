@@ -3,7 +3,9 @@
 TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TILE_BUILD := $(TILE_ROOT)/build/txp_tile
 TILE_SYNTH := $(TILE_BUILD)/synth
-TILE_RESULTS := $(TILE_BUILD)/results/asap7/txp_tile/base
+# A trial on a copy of the results can run as another variant, named on make's command line
+TILE_VARIANT ?= base
+TILE_RESULTS := $(TILE_BUILD)/results/asap7/txp_tile/$(TILE_VARIANT)
 TILE_CONFIG := $(TILE_ROOT)/flow/txp_tile/config.mk
 TILE_SCRIPTS := $(TILE_ROOT)/flow/scripts
 TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -18,14 +20,23 @@ TILE_SDC := $(TILE_ROOT)/constraints/txp_tile_func.sdc $(TILE_ROOT)/constraints/
 # Synthesis puts its netlist straight into the results folder, and -o keeps ORFS from running its own.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4*
 TILE_ORFS_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=base \
+	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=$(TILE_VARIANT) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS='$(TILE_DONT_USE)'
-TILE_ORFS = $(MAKE) $(TILE_ORFS_ARGS) -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+TILE_ORFS = $(MAKE) $(TILE_ORFS_ARGS) CTS_ARGS='$(TILE_CTS_ARGS)' -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
 # The corners' libraries as ORFS lists them, asked for once
 tile_orfs_value = $(patsubst $(1):%,%,$(shell $(MAKE) -s $(TILE_ORFS_ARGS) print-$(1)))
 TILE_SLOW_LIBS = $(eval TILE_SLOW_LIBS := $(call tile_orfs_value,SLOW_LIB_FILES))$(TILE_SLOW_LIBS)
 TILE_FAST_LIBS = $(eval TILE_FAST_LIBS := $(call tile_orfs_value,FAST_LIB_FILES))$(TILE_FAST_LIBS)
+TILE_TYPICAL_LIBS = $(eval TILE_TYPICAL_LIBS := $(call tile_orfs_value,TC_NLDM_LIB_FILES))$(TILE_TYPICAL_LIBS)
+TILE_CTS_BUFFERS = $(eval TILE_CTS_BUFFERS := $(call tile_orfs_value,CTS_BUF_LIST))$(TILE_CTS_BUFFERS)
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. Without a slew bound at the
+# registers it aims at 37.5 ps, and a few leaves of the table's write gates reached 61 ps at TT once routed,
+# over sign-off's 60 ps. CTS_ARGS replaces the flow's own arguments, so the buffer list of config.mk is
+# repeated here.
+TILE_CTS_ARGS = -max_skew 20 -max_sink_slew 40 -buf_list {$(strip $(TILE_CTS_BUFFERS))}
+
 tile_empty :=
 tile_space := $(tile_empty) $(tile_empty)
 tile_bare_comma := ,
@@ -34,17 +45,26 @@ tile_comma := ,$(tile_space)
 # Stages and the scripts and settings that each reads.
 # A stage's database goes once one of them is newer, and ORFS then starts again from that stage.
 TILE_STAGE_INPUTS = \
-	2_1_floorplan:$(TILE_CONFIG),$(TILE_SCRIPTS)/scan_swap.tcl \
+	2_1_floorplan:$(TILE_CONFIG),$(TILE_SCRIPTS)/scan_swap.tcl,$(TILE_SCRIPTS)/tile_rc.tcl \
 	2_4_floorplan_pdn:$(TILE_SCRIPTS)/tile_pdn.tcl \
 	3_1_place_gp_skip_io:$(TILE_SCRIPTS)/slice_place.tcl,$(TILE_SCRIPTS)/scan_stitch.tcl \
 	3_2_place_iop:$(TILE_SCRIPTS)/tile_floorplan.tcl \
 	3_3_place_gp:$(TILE_SCRIPTS)/tile_checks.tcl \
 	3_4_place_resized:$(TILE_SCRIPTS)/tile_resize_checks.tcl,$(TILE_SCRIPTS)/slice_count.tcl \
 	3_5_place_dp:$(TILE_SCRIPTS)/slice_count.tcl
-TILE_FLOW_INPUTS = $(sort $(foreach entry,$(TILE_STAGE_INPUTS),$(subst $(tile_bare_comma), ,$(word 2,$(subst :, ,$(entry))))))
+
+# The clock tree's arguments stand in this file, so it is an input of that stage too
+TILE_ROUTE_STAGE_INPUTS = \
+	4_1_cts:$(TILE_SCRIPTS)/tile_cts.tcl,$(TILE_SCRIPTS)/tile_clock.tcl,$(TILE_SCRIPTS)/slice_count.tcl,$(TILE_ROOT)/tools/flow.mk \
+	5_1_grt:$(TILE_SCRIPTS)/tile_route_global.tcl \
+	5_2_route:$(TILE_SCRIPTS)/tile_route_detail.tcl \
+	6_1_fill:$(TILE_SCRIPTS)/tile_final_report.tcl,$(TILE_SCRIPTS)/tile_clock.tcl
+tile_stage_files = $(sort $(foreach entry,$(1),$(subst $(tile_bare_comma), ,$(word 2,$(subst :, ,$(entry))))))
+TILE_FLOW_INPUTS = $(call tile_stage_files,$(TILE_STAGE_INPUTS))
+TILE_ROUTE_INPUTS = $(call tile_stage_files,$(TILE_ROUTE_STAGE_INPUTS))
 
 define tile_drop_stale
-	@for entry in $(TILE_STAGE_INPUTS); do \
+	@for entry in $(TILE_STAGE_INPUTS) $(TILE_ROUTE_STAGE_INPUTS); do \
 	  db=$(TILE_RESULTS)/$${entry%%:*}.odb; \
 	  for input in $$(echo $${entry#*:} | tr , ' '); do \
 	    if [ -e $$db ] && [ $$input -nt $$db ]; then echo "tile: $$input is newer, $$db goes"; rm -f $$db; fi; \
@@ -53,9 +73,14 @@ define tile_drop_stale
 endef
 
 TILE_PLACED := $(TILE_BUILD)/place/txp_tile.def
-TILE_VIEWS := $(TILE_BUILD)/views/txp_tile.lef $(TILE_BUILD)/views/txp_tile_ss.lib $(TILE_BUILD)/views/txp_tile_ff.lib
+TILE_FINAL := $(TILE_BUILD)/final
+TILE_FINAL_FILES := $(TILE_FINAL)/txp_tile.def $(TILE_FINAL)/txp_tile.gds $(TILE_FINAL)/txp_tile.v
+TILE_VIEWS := $(TILE_BUILD)/views/txp_tile.lef $(TILE_BUILD)/views/txp_tile_ss.lib \
+  $(TILE_BUILD)/views/txp_tile_tt.lib $(TILE_BUILD)/views/txp_tile_ff.lib
+TILE_LOGS := $(TILE_BUILD)/logs/asap7/txp_tile/$(TILE_VARIANT)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-ci tile-ir tile-views tile-equiv tile-slice-test tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-ci tile-ir tile-views tile-equiv tile-slice-test tile-clean \
+  tile-cts tile-grt tile-route tile-final tile-picture tile-eco
 
 # Synthesis
 tile-synth: $(TILE_SYNTH)/txp_tile.v
@@ -89,6 +114,76 @@ $(TILE_PLACED): $(TILE_RESULTS)/1_2_yosys.v $(TILE_FLOW_INPUTS) $(TILE_SCRIPTS)/
 	  TILE_PLACE_DIR=$(TILE_BUILD)/place > $(TILE_BUILD)/place_report.log 2>&1 || { tail -20 $(TILE_BUILD)/place_report.log; exit 1; }
 	@grep "tile_report:" $(TILE_BUILD)/place_report.log | tee $(TILE_BUILD)/place/report.txt
 
+# Clock tree and the timing repair behind it
+tile-cts: $(TILE_RESULTS)/1_2_yosys.v
+	$(tile_drop_stale)
+	$(TILE_ORFS) cts
+	@grep -hE "^(tile_cts|slice_count):" $(TILE_LOGS)/4_1_cts.log
+
+# Global routing with its repair, then detailed routing and filler cells
+tile-grt: $(TILE_RESULTS)/1_2_yosys.v
+	$(tile_drop_stale)
+	$(TILE_ORFS) grt
+	@grep -hE "^(tile_route|slice_count):|GRT-9010|GRT-9011" $(TILE_LOGS)/5_1_grt.log
+
+tile-route: $(TILE_RESULTS)/1_2_yosys.v
+	$(tile_drop_stale)
+	$(TILE_ORFS) route
+	@grep -hE "^tile_route:" $(TILE_LOGS)/5_2_route.log
+
+# Timing repair on the routed tile where the extracted wires miss setup or the hold margin.
+# Each corner is checked in a session of its own, as sign-off times it, and a repair round is checked again.
+tile_eco_corner = $(TILE_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/tile_eco_check.tcl RUN_LOG_NAME_STEM=5_4_tile_eco_check_$(1) \
+	  ECO_CORNER=$(1) ECO_LIBRARIES='$(2)' ECO_ENDS=$(TILE_RESULTS)/5_route_$(1).ends > /dev/null \
+	  && grep -h "^tile_eco:" $(TILE_LOGS)/5_4_tile_eco_check_$(1).log
+tile_eco_check = $(call tile_eco_corner,ss,$(TILE_SLOW_LIBS)) && $(call tile_eco_corner,tt,$(TILE_TYPICAL_LIBS)) \
+	  && $(call tile_eco_corner,ff,$(TILE_FAST_LIBS))
+tile_eco_ends = cat $(TILE_RESULTS)/5_route_ss.ends $(TILE_RESULTS)/5_route_tt.ends $(TILE_RESULTS)/5_route_ff.ends \
+	  | awk '{ends += $$1; if ($$2 > extra) extra = $$2} END {print ends + 0, extra + 0}'
+
+define tile_eco
+	@$(tile_eco_check)
+	@set -- $$($(tile_eco_ends)); \
+	if [ "$$1" != 0 ]; then \
+	  echo "tile: $$1 ends to repair, hold aimed $$2 ps further"; \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/tile_eco.tcl RUN_LOG_NAME_STEM=5_4_tile_eco ECO_HOLD_EXTRA=$$2 > /dev/null \
+	    || { tail -20 $(TILE_LOGS)/5_4_tile_eco.log; exit 1; }; \
+	  grep -hE "^(tile_eco|slice_count):" $(TILE_LOGS)/5_4_tile_eco.log; \
+	  $(tile_eco_check) || exit 1; \
+	  set -- $$($(tile_eco_ends)); \
+	  if [ "$$1" != 0 ]; then echo "tile: the repair round left $$1 ends to repair"; exit 1; fi; \
+	fi
+endef
+
+tile-eco: $(TILE_RESULTS)/1_2_yosys.v
+	$(tile_drop_stale)
+	$(TILE_ORFS) route
+	$(tile_eco)
+
+# Final database, DEF, netlist and GDS, then the views for the top and a picture
+tile-final: $(TILE_FINAL_FILES) $(TILE_VIEWS) $(TILE_FINAL)/txp_tile.png
+
+$(TILE_FINAL_FILES) &: $(TILE_RESULTS)/1_2_yosys.v $(TILE_FLOW_INPUTS) $(TILE_ROUTE_INPUTS) \
+  $(TILE_SCRIPTS)/tile_eco_check.tcl $(TILE_SCRIPTS)/tile_eco.tcl
+	$(tile_drop_stale)
+	$(TILE_ORFS) route
+	$(tile_eco)
+	$(TILE_ORFS) finish
+	@grep -hE "^(tile_final|slice_count):" $(TILE_LOGS)/6_report.log
+	@mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/txp_tile.def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL)/txp_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/txp_tile.v
+
+tile-picture: $(TILE_FINAL)/txp_tile.png
+
+# laypnr draws no pictures, so openroad draws this one from the DEF
+$(TILE_FINAL)/txp_tile.png: $(TILE_FINAL)/txp_tile.def $(TILE_SCRIPTS)/tile_final_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(TILE_SCRIPTS)/tile_final_picture.tcl RUN_LOG_NAME_STEM=6_9_tile_picture \
+	  PICTURE_DEF=$(TILE_FINAL)/txp_tile.def PICTURE_FILE=$@ > /dev/null
+	@ls $@
+
 # Continuous integration runs the flow through global placement, where the constraint and supply checks stop a faulty stage
 tile-ci: $(TILE_RESULTS)/1_2_yosys.v
 	$(tile_drop_stale)
@@ -101,16 +196,19 @@ tile-ir: $(TILE_PLACED)
 	  > $(TILE_BUILD)/ir/ir.log 2>&1 || { tail -20 $(TILE_BUILD)/ir/ir.log; exit 1; }
 	@grep "tile_ir:" $(TILE_BUILD)/ir/ir.log
 
-# Abstract and timing views for the top, each corner in a session of its own
+# Abstract and timing views of the routed tile for the top, each corner in a session of its own
 tile-views: $(TILE_VIEWS)
 
-$(TILE_VIEWS) &: $(TILE_PLACED) $(TILE_SCRIPTS)/tile_views.tcl
+tile_view = $(TILE_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/tile_views.tcl RUN_LOG_NAME_STEM=6_8_tile_views_$(1) \
+	  VIEW_DIR=$(TILE_BUILD)/views VIEW_NAME=$(1) VIEW_LIBRARIES='$(2)' $(3) > /dev/null \
+	  || { tail -20 $(TILE_LOGS)/6_8_tile_views_$(1).log; exit 1; }
+
+$(TILE_VIEWS) &: $(TILE_FINAL)/txp_tile.def $(TILE_SCRIPTS)/tile_views.tcl
 	@mkdir -p $(TILE_BUILD)/views
-	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/tile_views.tcl RUN_LOG_NAME_STEM=3_8_tile_views_ss \
-	  VIEW_DIR=$(TILE_BUILD)/views VIEW_CORNER=slow VIEW_LEF=1 > /dev/null
-	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/tile_views.tcl RUN_LOG_NAME_STEM=3_8_tile_views_ff \
-	  VIEW_DIR=$(TILE_BUILD)/views VIEW_CORNER=fast > /dev/null
-	@ls $(TILE_VIEWS)
+	$(call tile_view,ss,$(TILE_SLOW_LIBS),VIEW_LEF=1)
+	$(call tile_view,tt,$(TILE_TYPICAL_LIBS))
+	$(call tile_view,ff,$(TILE_FAST_LIBS))
+	@grep -h "^tile_views:" $(TILE_LOGS)/6_8_tile_views_*.log
 
 # Equivalence of the netlist at global placement with the RTL, scan outputs taken off and scan_en held at 0.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder, inputs one below.
@@ -148,4 +246,4 @@ tile-slice-test: $(TILE_PLACED)
 
 tile-clean:
 	rm -rf $(TILE_BUILD)/synth $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects \
-	  $(TILE_BUILD)/views $(TILE_BUILD)/eqcheck $(TILE_BUILD)/place $(TILE_BUILD)/ir
+	  $(TILE_BUILD)/views $(TILE_BUILD)/eqcheck $(TILE_BUILD)/place $(TILE_BUILD)/ir $(TILE_FINAL)
