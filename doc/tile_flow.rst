@@ -1,9 +1,9 @@
 Tile flow
 =========
 
-The tile is synthesized at the SS corner, then floorplanned and placed by
-OpenROAD-flow-scripts with the settings in ``flow/txp_tile/config.mk`` and the
-scripts in ``flow/scripts``. Scan flip-flops go in after the floorplan, the MAC
+The tile is synthesized at the SS corner, then floorplanned, placed, given its
+clock tree and routed by OpenROAD-flow-scripts with the settings in
+``flow/txp_tile/config.mk`` and the scripts in ``flow/scripts``. Scan flip-flops go in after the floorplan, the MAC
 row registers are fixed in bit-sliced bands before global placement, and the
 scan chains are stitched by location after a first placement. The Tools
 document names the tool that runs each step and lists the make targets. All
@@ -12,12 +12,14 @@ results go to ``build/txp_tile``.
 Running the flow
 ----------------
 
-From the project's root, ``make tile-place`` runs synthesis, the floorplan and
-placement, and leaves the placed database, a DEF of it and a report in
-``build/txp_tile/place``. ``make tile-views`` then writes the abstract and the
-SS and FF timing views that the top reads. Each stage saves its database, and a
-stage runs again only when its input or one of its scripts or settings has
-changed, so after an edit you rerun the same target.
+From the project's root, ``make tile-final`` runs synthesis, the floorplan,
+placement, the clock tree, routing and the final stage, and writes the final
+DEF, GDS and netlist, the views that the top reads and a picture of the routed
+tile. ``make tile-place`` stops after placement and leaves the placed database,
+a DEF of it and a report in ``build/txp_tile/place``. Each stage saves its
+database, and a stage runs again only when its input or one of its scripts or
+settings has changed, so after an edit you rerun the same target. The Tools
+document lists the targets of the single stages.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +44,21 @@ changed, so after an edit you rerun the same target.
    * - repair and detailed placement
      - buffering and sizing, the ``scan_en`` tree check, legal placement, slice
        count after each step
+   * - clock tree
+     - tree of SLVT buffers, root delay into the insertion window, constraints
+       read again against the built tree, setup and hold repair at both corners,
+       insertion check, slice count
+   * - global routing
+     - routing on M2 to M5, setup and hold repair on the global routes, slice
+       count
+   * - detailed routing
+     - routing, a stop on any violation the router leaves, filler cells
+   * - repair round
+     - extraction of the routed tile, and a repair with incremental routing
+       only where setup misses or hold misses its margin
+   * - final
+     - final database, DEF, netlist, extraction, GDS, final report with the
+       insertion check and the slice count, views and picture
 
 Outline
 -------
@@ -165,6 +182,84 @@ fails above the tile's share of 0.5%. Before the clock tree each clock gate
 drives its whole branch alone, so the drop at the gates themselves is reported
 apart.
 
+Clock tree
+----------
+
+The tile builds its own tree from its ``clk`` pin. The top's tree reaches the
+tile pins 280 to 320 ps after its own ``clk`` port at the SS corner, so the tile
+must put every register 200 to 240 ps behind its pin for all registers of both
+levels to land in one window of 490 to 580 ps. The flow measures each register's
+arrival midway between its early and late times, as the port budgets count it,
+and the clock gates are not counted as registers.
+
+The tree is built from SLVT buffers, with its skew held to 20 ps and the slew at
+the register clock pins to 40 ps. Without the slew bound the tree builder aimed
+at 37.5 ps, and once routed a few leaves behind the table's write gates reached
+61 ps at TT, over sign-off's limit of 60 ps. The tree alone puts the registers
+192 to 201 ps behind the pin, and one LVT ``BUFx2`` on the common root moves them
+into the window. A delay on the root costs no skew inside the tile, because every
+register path shares it, and it is kept from later repairs. The flow stops if a
+register lies outside the window after the repair or in the final report. While
+the tree is estimated, clock wires are priced as M5, where the tree is routed.
+The platform's clock value is over twice that of M5 and would make the tree
+deeper than it needs to be.
+
+The port budgets count from the registers' mean arrival, so the constraints are
+read again once the tree stands, and the timing repair follows. The ports then
+refer to a register near the mean, as the Tile port budgets document describes.
+
+Timing repair and routing
+-------------------------
+
+Setup and hold are repaired at the SS and FF corners together, after the tree
+and again on the global routes. The tile keeps 5 ps of hold slack at every
+corner as sign-off times it, because hold inside the tile reads 4 to 6 ps worse
+when the top is timed flat. The repairs aim at 10 ps. With both corners in one
+session the port budgets can refer to a register on the port registers' own
+branch, and the common path then earns up to 5 ps that sign-off's sessions of
+one corner each do not give. A first run that aimed at 5 ps came out at 0.02 ps
+in sign-off at FF.
+
+Of the 2,187 hold buffers, 1,480 sit on input port paths and 516 on output port
+paths, whose early budgets ask for 40 ps and 65 ps. Most of the others delay the
+scan chains' short links between neighbouring flip-flops.
+
+Routing uses M2 to M5, with the clock on M4 and M5. After detailed routing the
+rows are filled with plain filler cells. Decap cells carry M1 shapes, which can
+break spacing to wires that were routed before them.
+
+The global router reports about 700 tracks over its derated capacity, nearly all
+along the west edge of the product columns of the MAC bands (x near 44 um,
+between 50 and 103 um). Each row of a band carries about eight nets across that
+edge, the product and accumulator bits in and out, which is more than the
+platform's 25% capacity derate leaves on M2 and M4. Every such gcell edge still
+has free tracks, and detailed routing finishes with no violation. Lower derates
+or a shifted strap grid do not remove this overflow, since it comes from the
+place of the columns in the slice plan.
+
+``make tile-eco`` extracts the routed tile and times it at SS, TT and FF, each
+in a session of its own as sign-off does, and counts the ends that miss setup,
+or hold by the 5 ps margin. Only where there are such ends, a repair round takes
+the fillers out, repairs timing with the hold aim raised by the largest
+shortfall, legalizes the new and resized cells with the others locked, routes
+the changed nets again and fills the rows. The round is then checked once more,
+and the flow stops if any end is left. The extraction runs in a session that
+writes no database, because extraction drops the router's metal patches. On a
+copy of the tile, with the margin raised to 15 ps to make the check fail, it
+found 31 ends at FF, routed 796 nets again without a violation, and stopped
+because 22 ends were still short.
+
+Views for the top
+-----------------
+
+The views come from the routed tile with its extracted parasitics:
+``txp_tile.lef`` and ``txp_tile_ss.lib``, ``txp_tile_tt.lib`` and
+``txp_tile_ff.lib`` in ``build/txp_tile/views``. Each corner is written in a
+session that loads that corner's libraries alone, since with several corners
+loaded the fast view would take the slow corner's clock-to-output. The
+constraints are read without their ``set_driving_cell`` lines, because the
+timing model would count the driving cell into every arc.
+
 Results
 -------
 
@@ -195,6 +290,87 @@ the clock uncertainty in, and ideal clocks:
 
 The latest paths at SS end at the product registers of the MAC rows (+7.5 ps),
 through the multipliers, and at the accumulators (+22 ps). All other register
-groups have more than 55 ps to spare. The hold misses at FF come from the port budgets, described in the
-Tile port budgets document, and are left to the hold repair that follows the
-clock tree.
+groups have more than 55 ps to spare. The hold misses at FF come from the port
+budgets, described in the Tile port budgets document, and are left to the hold
+repair that follows the clock tree.
+
+The next table gives the figures after each later stage, with propagated
+clocks. The clock tree and global routing stages time estimated wires with both
+corners in one session, and the final column gives the extracted wires, each
+corner in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree
+     - Global routing
+     - Final
+   * - cells, without taps
+     - 23,644
+     - 24,257
+     - 24,257
+   * - cell area and fill of the core
+     - 3,821 um2, 72.6%
+     - 3,866 um2, 73.5%
+     - 3,866 um2, 73.5%
+   * - SLVT
+     - 19.1%
+     - 19.1%
+     - 19.1%
+   * - setup at SS, WNS and TNS
+     - +30.2 ps, 0 ps
+     - -16.9 ps, -40.8 ps
+     - +14.4 ps, 0 ps
+   * - hold at FF and at SS, WNS
+     - +10.0 ps, +22.2 ps
+     - +10.1 ps, +31.1 ps
+     - +9.2 ps, +28.6 ps
+   * - registers off their slice
+     - 0
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock insertion, pin to registers
+     - SS
+     - FF
+   * - tree alone
+     - 192 to 201 ps
+     - 117 to 128 ps
+   * - final, with the root delay
+     - 205 to 224 ps, skew 19 ps
+     - 125 to 139 ps, skew 14 ps
+
+Detailed routing leaves no violation, and the repair round finds no end to
+repair. The late paths at SS still end at the product and accumulator registers.
+
+Sign-off extracts the final layout afresh and times each mode and corner in a
+session of its own. Its layout, deck and timing checks pass with these figures
+in the ``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup WNS
+     - +24.0 ps
+     - +279.7 ps
+     - +364.6 ps
+   * - hold WNS
+     - +28.3 ps
+     - +18.7 ps
+     - +8.2 ps
+   * - mean clock arrival at the registers
+     - 212 ps
+     - 159 ps
+     - 131 ps
+
+The clock slew at the registers is at most 31 ps at TT, the skew 18 ps, the
+port registers lie within 11 ps of the mean arrival, and the static drop is
+0.19% at 10.1 mW.

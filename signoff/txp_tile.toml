@@ -15,26 +15,34 @@ sdc = ["constraints/txp_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/txp_tile_shift.sdc"]
 
-# Tile port budgets, derived in the tile budget document from the clock
-# arrival windows and the spine's wire delay
+# Port budgets of the tile budget document, against the registers' mean clock arrival:
+# inputs 335 ps late and -40 ps early, outputs 325 ps late and -65 ps early
 [[timing.port]]
 name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [-0.040, 0.335]
+output_ns = [-0.065, 0.325]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# In shift mode the scan ports get 4,000 ps each way for the top's scan wiring
 [[timing.port]]
-name = ["*"]
+name = ["scan_en", "scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
+input_ns = [-0.040, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.065, 4.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after the floorplan"
+
+# Power and drop on the random-track run, which keeps the MAC rows busy at full rate
+# with four table loads in between
+[power]
+mode = "func"
+workload = "test=random,seed=1"

@@ -40,3 +40,35 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_checks.tcl
 export POST_RESIZE_TCL = $(TILE_SCRIPTS)/tile_resize_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/slice_count.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_SCRIPTS)/slice_count.tcl
+
+# clock tree
+# The tree is built of SLVT buffers, and buffers at the root then delay it into the insertion window
+# (ps, from the clk pin to the registers at the slow corner) that the top's tree is balanced to.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export TILE_CLOCK_WINDOW = 200 240
+export TILE_CLOCK_ROOT_CELL = BUFx2_ASAP7_75t_L
+export LAYER_PARASITICS_FILE = $(TILE_SCRIPTS)/tile_rc.tcl
+
+# The port budgets count from the registers' mean clock arrival, so the constraints are read again
+# once the tree stands, and timing is repaired after that
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_SCRIPTS)/tile_cts.tcl
+
+# timing repair, ps
+# Hold inside the tile reads 4 to 6 ps worse in flat timing at the top, so 5 ps are kept in hand at every
+# corner as sign-off times it. With both corners in one session the port budgets can refer to a register
+# on the port registers' own branch, whose common path then earns up to 5 ps that sign-off's sessions of
+# one corner each do not give, so the repairs aim 5 ps further.
+export TILE_HOLD_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_route_global.tcl
+export POST_DETAIL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_route_detail.tcl
+
+# Fill with plain fillers. Decap cells carry M1 shapes, which can break spacing to wires routed before them.
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# final
+export POST_FINAL_REPORT_TCL = $(TILE_SCRIPTS)/tile_final_report.tcl

@@ -1,0 +1,45 @@
+# Clock tree insertion and timing repair after the tree
+
+source [file join [file dirname [info script]] tile_clock.tcl]
+
+report_insertion "tile_cts: tree built,"
+
+# Delay the root while the middle of the registers' arrivals at the slow corner lies over 10 ps, about half
+# a root buffer, below the middle of the window. A delay on the common root costs no skew inside the tile.
+proc spread_middle {} {
+  set arrivals [register_arrivals slow]
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+lassign $::env(TILE_CLOCK_WINDOW) window_low window_high
+set middle [expr {($window_low + $window_high) / 2.0}]
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set delays 0
+while {$delays < 4 && [spread_middle] < $middle - 10} {
+  set buffer [insert_buffer -net [$clock_net getName] -buffer_cell $::env(TILE_CLOCK_ROOT_CELL) \
+    -buffer_name clk_root_delay_$delays -net_name clk_root_delay_$delays]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+  incr delays
+}
+puts "tile_cts: $delays root delay buffers of $::env(TILE_CLOCK_ROOT_CELL)"
+report_insertion "tile_cts: root delayed,"
+
+# Time the ports against the built tree, by the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+estimate_parasitics -placement
+report_clock_skew -corner slow
+report_clock_skew -hold -corner fast
+
+# Repair setup and hold at both corners, then legalize the new cells
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+check_insertion [report_insertion "tile_cts: after repair,"]
+foreach corner {slow fast} {
+  puts [format "tile_cts: %s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+source [file join [file dirname [info script]] slice_count.tcl]
