@@ -41,7 +41,8 @@ The two clocks are asynchronous. Every register is clocked on the rising edge.
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous active-low inputs
-of the top. Each passes a two-stage synchronizer (``txp_reset_sync``) in its
+of the top. Each must be held low for at least four cycles of its own clock,
+with the clock running. Each passes a two-stage synchronizer (``txp_reset_sync``) in its
 own domain, and every register that needs a reset uses the synchronized reset
 synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
 Datapath and table registers have no reset, except the data registers of the
@@ -568,8 +569,8 @@ not a frame unchanged. For a frame:
 * with a hop count of zero and done clear, it acts on the frame: it passes the
   access to the core side, sets done, and, for a read, replaces the data word
   with the read value. If the core side has not answered by the time the
-  header leaves the node, error is set instead, and for a read the data word
-  is forwarded unchanged.
+  header leaves the node, error is set as well as done, and for a read the
+  data word is forwarded unchanged.
 
 Ring bridge
 ~~~~~~~~~~~
