@@ -92,6 +92,9 @@ $(TILE_SYNTH)/txp_tile.v: $(TILE_RTL) $(TILE_SDC) $(TILE_ROOT)/tools/synth.tcl
 	  $(TILE_SYNTH) $(TILE_ROOT)/constraints/txp_tile_func.sdc $(TILE_PLATFORM) $(TILE_THREADS) \
 	  > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
 	@grep -E "FLOW-040|synth:" $(TILE_SYNTH)/synth.log
+	sed -n 's/.*\[FLOW-040\] [0-9]* cells, \([0-9]*\) of them registers, area \([0-9.]*\);.*/registers \1\narea \2/p' \
+	  $(TILE_SYNTH)/synth.log > $(TILE_SYNTH)/size.txt
+	test "$$(wc -l < $(TILE_SYNTH)/size.txt)" = 2
 
 # A new netlist starts the layout again from its first stage
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_SYNTH)/txp_tile.v
