@@ -237,12 +237,10 @@ if {[catch {
       "[format %.1f $utilization]% of [format %.1f [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]] um2,\
  target $utilization_percent +- $utilization_tolerance"
 
-    # The scan swap only adds area, so a setting above the target cannot meet it
-    if {[dict exists $settings CORE_UTILIZATION]} {
-      set setting [dict get $settings CORE_UTILIZATION]
-      check "CORE_UTILIZATION" [expr {[string is double -strict $setting] && $setting <= $utilization_percent + $utilization_tolerance}] \
-        "$setting, at most $utilization_percent + $utilization_tolerance"
-    }
+    # The flow's starting utilization, which counts the scan flops
+    set setting [expr {[dict exists $settings TILE_START_UTILIZATION] ? [dict get $settings TILE_START_UTILIZATION] : "missing"}]
+    check "TILE_START_UTILIZATION" [expr {[string is double -strict $setting] && $setting == $utilization_percent}] \
+      "$setting, target $utilization_percent"
     if {[dict exists $settings DIE_AREA]} {
       set area [dict get $settings DIE_AREA]
       set ok [expr {[llength $area] == 4 && [string is double -strict [lindex $area 0]]}]

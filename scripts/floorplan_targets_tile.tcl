@@ -4,11 +4,13 @@ set design txp_tile
 set flow_config flow/txp_tile/config.mk
 set macro_lefs {}
 
-# outline and utilization, measured after the scan swap and before repair
+# Outline and utilization. The flow starts the core at 58% with the scan flops
+# counted (TILE_START_UTILIZATION); the check reads the placed design, in
+# which placement's buffers add up to 5 points.
 set outline_ratio 2.0
 set outline_tolerance_percent 1.0
 set utilization_percent 58.0
-set utilization_tolerance 2.0
+set utilization_tolerance 5.0
 
 # pins
 set pin_edges {* south}

@@ -18,9 +18,19 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
-# The core takes the synthesized cells at 58% utilization, twice as tall as wide. Margins of 0.27 um at
-# the sides and 0.54 um at the top and bottom keep the outer rails inside the die and the outline at 2:1.
-export CORE_UTILIZATION = 58
+# The core takes the synthesized cells at 58% utilization once every register is a scan flop, twice as
+# tall as wide. The flow sizes the core from the netlist before the swap, which adds the difference of
+# SDFHx1 and DFFHQNx1 (0.0729 um2) to each register, so its utilization is scaled by the area before the
+# swap over the area after it. Margins of 0.27 um at the sides and 0.54 um at the top and bottom keep
+# the outer rails inside the die and the outline at 2:1.
+TILE_START_UTILIZATION = 58
+TILE_SCAN_AREA_STEP = 0.0729
+TILE_SIZE_FILE = $(TILE_ROOT)/build/txp_tile/synth/size.txt
+TILE_UTILIZATION := $(shell awk -v target=$(TILE_START_UTILIZATION) -v step=$(TILE_SCAN_AREA_STEP) \
+  '$$1 == "registers" {registers = $$2} $$1 == "area" {area = $$2} \
+   END {if (area > 0) printf "%.2f", target * area / (area + registers * step)}' $(TILE_SIZE_FILE) 2>/dev/null)
+$(if $(TILE_UTILIZATION),,$(error no synthesized size in $(TILE_SIZE_FILE)))
+export CORE_UTILIZATION = $(TILE_UTILIZATION)
 export CORE_ASPECT_RATIO = 2
 export CORE_MARGIN = 0.54 0.54 0.27 0.27
 export POST_FLOORPLAN_TCL = $(TILE_SCRIPTS)/scan_swap.tcl
