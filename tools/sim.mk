@@ -77,3 +77,31 @@ scanflush-tile-bad-input: $(CELL_MODEL)
 	! ( $(call scanflush_run,$(SCAN_BUILD)/enable/txp_tile.v,$(SCAN_BUILD)/enable) )
 	grep -q "scanflush: FAIL" $(SCAN_BUILD)/enable/flush.log
 	@echo "scanflush-tile-bad-input: the cut chain and the tied scan enable were caught"
+
+# Both benches at 6, 8 and 10 multipliers
+# Every run of each bench, as the design files list them. The simulator's exit
+# status does not follow BENCH FAIL, so each log must end in BENCH PASS.
+
+BENCH_BUILD = $(CHECKS_BUILD)/bench
+BENCH_SETTINGS = 6 8 10
+
+.PHONY: bench-multipliers
+
+bench-multipliers:
+	@mkdir -p $(BENCH_BUILD)
+	@failed=0; \
+	for multipliers in $(BENCH_SETTINGS); do \
+	  for level in tile top; do \
+	    $(PYTHON) -c "import json; print('\n'.join(json.load(open('designs/txp_$$level.json'))['bench']['plusargs']))" | \
+	    while read -r arguments; do \
+	      log=$(BENCH_BUILD)/txp_$${level}_m$${multipliers}_$$(echo $$arguments | tr -c 'a-z0-9\n' '_').log; \
+	      $(SIM) +define+TXP_MULTIPLIERS=$$multipliers -f tb/txp_$${level}_tb.f --top txp_$${level}_tb \
+	        $$arguments +period_ns=0.943 > $$log 2>&1; \
+	      if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then result=pass; else result=FAIL; fi; \
+	      echo "bench: txp_$$level at $$multipliers multipliers, $$arguments: $$result"; \
+	      [ $$result = pass ] || exit 1; \
+	    done || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "bench: $$((6 - failed)) passed, $$failed failed"; \
+	test $$failed = 0
