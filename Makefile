@@ -1,0 +1,69 @@
+# Mulhouse-TXP build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+PYTHON ?= python3
+SIGNOFF_JOBS ?= 8
+OPENROAD_CHECK = openroad -exit -no_splash -no_init -threads 2
+
+# tool-specific stages: synthesis, layout, simulation and equivalence
+include tools/flow.mk
+include tools/top.mk
+include tools/sim.mk
+
+.PHONY: help model vectors test ci signoff-ci early floorplan-check slvt-check check-tests \
+  signoff signoff-tile signoff-top
+
+help:
+	@echo "make test        model self-checks, vectors, benches at 6, 8 and 10 multipliers, four-state reset check"
+	@echo "make ci          what continuous integration runs"
+	@echo "make tile-final  the tile to GDS and its views"
+	@echo "make top-final   the top to GDS"
+	@echo "make signoff     both levels rebuilt to GDS, sign-off of each and the project's own checks"
+
+# Reference model and the vector sets that it generates
+model:
+	$(PYTHON) model/test_txp_model.py
+
+vectors:
+	$(PYTHON) model/gen_vectors.py --check
+
+test: model vectors bench-multipliers fourstate
+
+# Sign-off checks that need only the sources
+signoff-ci:
+	signoff lock
+	signoff run signoff/txp_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_txp_tile
+	signoff run signoff/txp_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_txp_top
+
+# Constraints and taps before routing
+early: tile-place top-place
+	signoff run signoff/txp_tile.toml --early build/txp_tile/place/txp_tile.def --out build/signoff/early_txp_tile
+	signoff run signoff/txp_top.toml --early build/txp_top/place/txp_top.def --out build/signoff/early_txp_top
+
+# Floorplan and scan targets of the placed levels
+floorplan-check: tile-place top-place
+	FLOORPLAN_LEVEL=tile FLOORPLAN_DEF=build/txp_tile/place/txp_tile.def $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+	FLOORPLAN_LEVEL=top FLOORPLAN_DEF=build/txp_top/place/txp_top.def $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+slvt-check: tile-place top-place
+	$(PYTHON) scripts/slvt_share.py build/txp_tile/place/txp_tile.def
+	$(PYTHON) scripts/slvt_share.py build/txp_top/place/txp_top.def
+
+# Each of the project's own checks fails on a bad input
+check-tests: tile-place top-place
+	sh tests/floorplan/bad_floorplan.sh tile build/txp_tile/place/txp_tile.def
+	sh tests/floorplan/bad_floorplan.sh top build/txp_top/place/txp_top.def
+	sh tests/slvt/bad_share.sh build/txp_tile/place/txp_tile.def
+	$(MAKE) --no-print-directory fourstate-bad-input tile-slice-test
+
+ci: test signoff-ci tile-ci tile-equiv early floorplan-check slvt-check check-tests
+
+# Full rebuild and sign-off of both levels, the tile first
+signoff-tile: tile-final
+	signoff run signoff/txp_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/txp_tile
+
+signoff-top: signoff-tile top-final
+	signoff run signoff/txp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/txp_top
+
+signoff: signoff-top scanflush-tile top-flat top-insertion
