@@ -517,9 +517,45 @@ module txp_tile_tb;
       drain();
       progress($sformatf("table %0d", t));
     end
+    sweep_half_widths();
     for (int i = 0; i < 10; i++)
       if (!m_high[i] || !m_low[i]) fail($sformatf("M%0d%0d did not reach both 18-bit limits", i / 5, i % 5));
     if (!w_high || !w_zero) fail("w did not reach 0 and 2^17 - 1");
+  endtask
+
+  // With C zero, J01 = J13 = 1 and m00 = m11 = 2^14, face phi is phi0, face
+  // eta is z0 and S00 = S11 = w, so q/pT alone sets both variances. Step it
+  // by about 9% from 64 to full scale, so that both ellipse units see every
+  // normalization shift, and put each point beyond a bin's reach by up to
+  // twice the expected half-width, where the half-width decides which bins
+  // its box touches.
+  task automatic sweep_half_widths();
+    image_t words;
+    for (int a = 0; a < 128; a++) words[a] = 16'h0000;
+    words[1] = 16'h4000;
+    words[8] = 16'h4000;
+    words[10] = 16'h4000;
+    words[12] = 16'h4000;
+    words[15] = 16'hffff;
+    load_table(words);
+    for (real magnitude = 64.0; magnitude < 32768.0; magnitude = magnitude * 1.09) begin
+      for (int n = 0; n < 4; n++) begin
+        track_t track = '0;
+        int q = int'(magnitude);
+        int reach = 2 * int'(3.0 * $sqrt(magnitude * magnitude / 8192.0)) + 2;
+        int phi_centre = 8192 * $urandom_range(7);
+        int eta_centre = -6144 + 4096 * $urandom_range(3);
+        int phi_side = ($urandom_range(1) == 0) ? 1 : -1;
+        int eta_side = ($urandom_range(1) == 0) ? 1 : -1;
+        track[15:0] = 16'((n % 2 == 1) ? -q : q);
+        track[31:16] = 16'(phi_centre + phi_side * (5120 + $urandom_range(reach, 1)));
+        track[63:48] = 16'(eta_centre + eta_side * (2560 + $urandom_range(reach, 1)));
+        track[335:320] = 16'($urandom);
+        send_track(track, 0);
+      end
+    end
+    drain();
+    progress("half-width sweep over every normalization shift");
   endtask
 
   task automatic run_cfg();

@@ -1,0 +1,82 @@
+Runs
+====
+
+One line for each run that reached a stage worth recording. Slacks are at
+the slow corner (SS) unless marked, hold at the fast corner (FF), in ps.
+Overflow is the global router's, in tracks. Area is the placed standard-cell
+area in um2 (the top's own cells, tiles as macros). Each run that decided
+something has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - synthesis-multipliers
+     - tile
+     - a6f65b6
+     - synthesis at 6 to 10 multipliers
+     - -44 (ideal clocks)
+     -
+     -
+     -
+     -
+     - 3,053 at 10
+   * - tile-place-first
+     - tile
+     - 826accc
+     - global and detailed placement
+     - +7.5
+     - 0
+     - -42.7 (before repair)
+     - not run
+     - not run
+     - 3,546
+   * - top-place
+     - top
+     - bd7bcb4
+     - global placement, global route estimate
+     - +69 (placement), +17 (global route)
+     - 0
+     - +4.8
+     - 2,983
+     - not run
+     - 2,153
+   * - top-place-links
+     - top
+     - adf0b35
+     - global placement, global route estimate
+     - -103.5 (global route, scan_in into tile 7)
+     - not recorded
+     - not recorded
+     - 655
+     - not run
+     - not recorded
+   * - tile-route-first
+     - tile
+     - ac73a04
+     - GDS, whole sign-off (FAIL on the bench's reset run)
+     - +24.0 (sign-off)
+     - 0
+     - +8.2
+     - 697 (derated capacity only)
+     - 0
+     - 3,866
+   * - tile-route
+     - tile
+     - 79b0234
+     - GDS, whole sign-off (all checks pass but record)
+     - +39.1 (sign-off), +25.8 (flow)
+     - 0
+     - +6.3 (sign-off), +6.6 (flow)
+     - 499 (derated capacity only)
+     - 0
+     - 3,836
