@@ -80,7 +80,7 @@ package txp_ref_pkg;
   endfunction
 
   function automatic record_t transport(input track_t track, input image_t image, output detail_t detail);
-    /* verilator no_inline_task */
+
     longint x [5];
     longint jac [2][5];
     longint noise [3];
@@ -189,7 +189,7 @@ package txp_ref_pkg;
   endfunction
 
   function automatic record_t reference(input track_t track, input image_t image);
-    /* verilator no_inline_task */
+
     detail_t detail;
     return transport(track, image, detail);
   endfunction

@@ -311,14 +311,14 @@ module txp_top_tb;
 
   // stimulus
   function automatic track_t random_bits();
-    /* verilator no_inline_task */
+
     track_t bits;
     for (int f = 0; f < 11; f++) bits[32 * f +: 32] = $urandom;
     return bits;
   endfunction
 
   function automatic logic [15:0] random_word();
-    /* verilator no_inline_task */
+
     int bits = $urandom_range(16, 1);
     logic [15:0] value = 16'($urandom);
     logic [15:0] low_mask = 16'((32'h1 << bits) - 1);
@@ -328,7 +328,7 @@ module txp_top_tb;
   endfunction
 
   function automatic track_t random_track();
-    /* verilator no_inline_task */
+
     track_t track;
     for (int f = 0; f < 20; f++) track[16 * f +: 16] = random_word();
     track[335:320] = 16'($urandom);
@@ -610,7 +610,7 @@ module txp_top_tb;
 
   // ring bus-functional driver
   function automatic logic [15:0] make_header(input bit write, input int hop);
-    /* verilator no_inline_task */
+
     logic [15:0] header = 16'($urandom) & 16'h01ff;
     header[15:12] = 4'(hop);
     header[11] = write;
