@@ -78,6 +78,79 @@ scanflush-tile-bad-input: $(CELL_MODEL)
 	grep -q "scanflush: FAIL" $(SCAN_BUILD)/enable/flush.log
 	@echo "scanflush-tile-bad-input: the cut chain and the tied scan enable were caught"
 
+# Scan flush of the stitched top netlist, with all sixteen tiles at gate level
+# Tile c is the c-th tile instance in name order, so g_row[r].g_tile[i] is tile 8r + i.
+
+SCAN_TOP_NETLIST ?= build/txp_top/final/txp_top.v
+SCAN_TOP_BUILD = $(SCAN_BUILD)/top
+SCAN_TOP_BAD = $(SCAN_BUILD)/top_bad
+SCAN_TOP_RULES = --top txp_top --chains 20 --clocks clk:0-18 ring_clk:19 --first-stage first_stage --macro-order
+
+.PHONY: scanflush-top scanflush-top-bad-input
+
+# Copy both netlists into folder $(1) first, because a layout run may rewrite
+# them while the check runs and the trace and the simulation must see one version.
+scanflush_top_copy = mkdir -p $(1) && rm -f $(1)/*.log $(1)/*.status $(1)/scan_chains.svh && \
+  cp $(SCAN_TOP_NETLIST) $(1)/txp_top.v && cp $(SCAN_TILE_NETLIST) $(1)/txp_tile.v && \
+  echo "scanflush-top: copied $(SCAN_TOP_NETLIST) and $(SCAN_TILE_NETLIST) to $(1)"
+
+# Trace the chains of top netlist $(1) and the tile netlist in $(2) into folder $(3)
+scanflush_top_trace = mkdir -p $(3) && rm -f $(3)/scan_chains.svh && \
+  $(PYTHON) tests/scan/scan_chains.py --netlist $(1) $(2)/txp_tile.v $(SCAN_TOP_RULES) --cells $(CELL_MODEL) \
+    --output $(3)/scan_chains.svh | tee $(3)/trace.log && \
+  test -f $(3)/scan_chains.svh
+
+# Shift through top netlist $(1) and the tile netlist in $(2), along the chains traced in $(2), with log $(3).log
+scanflush_top_flush = rm -f $(3).log $(3).status && \
+  $(call sim_logged,$(3),-nospecify +incdir+$(2) $(CELL_MODEL) $(1) $(2)/txp_tile.v \
+    tests/scan/txp_top_scanflush_tb.sv --top txp_top_scanflush_tb) && \
+  test "$$(cat $(3).status)" = 0 && \
+  grep -q "scanflush: PASS" $(3).log
+
+scanflush-top: $(CELL_MODEL)
+	@if $(call scanflush_top_copy,$(SCAN_TOP_BUILD)) && \
+	  $(call scanflush_top_trace,$(SCAN_TOP_BUILD)/txp_top.v,$(SCAN_TOP_BUILD),$(SCAN_TOP_BUILD)) && \
+	  $(call scanflush_top_flush,$(SCAN_TOP_BUILD)/txp_top.v,$(SCAN_TOP_BUILD),$(SCAN_TOP_BUILD)/flush); then \
+	  echo "scanflush-top: PASS, 20 chains traced and flushed"; \
+	else \
+	  echo "scanflush-top: FAIL, see $(SCAN_TOP_BUILD)/trace.log and $(SCAN_TOP_BUILD)/flush.log"; exit 1; \
+	fi
+
+# Break the copied top into folder $(1) with break_chain.py options $(2), and require the trace to fail
+scanflush_top_fault = mkdir -p $(SCAN_TOP_BAD)/$(1) && \
+  $(PYTHON) tests/scan/break_chain.py --netlist $(SCAN_TOP_BAD)/txp_top.v $(SCAN_TOP_BAD)/txp_tile.v $(2) \
+    --output $(SCAN_TOP_BAD)/$(1)/txp_top.v && \
+  ! ( $(call scanflush_top_trace,$(SCAN_TOP_BAD)/$(1)/txp_top.v,$(SCAN_TOP_BAD),$(SCAN_TOP_BAD)/$(1)) )
+
+# Require the flush of the broken top in folder $(1), along the intact top's chains, to fail
+scanflush_top_fault_flush = ! ( $(call scanflush_top_flush,$(SCAN_TOP_BAD)/$(1)/txp_top.v,$(SCAN_TOP_BAD),$(SCAN_TOP_BAD)/$(1)/flush) ) && \
+  grep -q "scanflush: FAIL" $(SCAN_TOP_BAD)/$(1)/flush.log
+
+# Pass only when the top's trace fails on a cut link in the top, a cut link inside
+# tile 13 alone, a flop swapped onto the other clock, and a first stage moved to
+# a chain end, and the flush itself fails on the first three
+scanflush-top-bad-input: $(CELL_MODEL)
+	$(call scanflush_top_copy,$(SCAN_TOP_BAD))
+	$(call scanflush_top_trace,$(SCAN_TOP_BAD)/txp_top.v,$(SCAN_TOP_BAD),$(SCAN_TOP_BAD))
+	$(call scanflush_top_fault,link,--fault link)
+	grep -q "scan: FAIL chain 1[6-9] is tied to a constant" $(SCAN_TOP_BAD)/link/trace.log
+	$(call scanflush_top_fault_flush,link)
+	grep -q "scanflush: FAIL, 1 of 20 chains" $(SCAN_TOP_BAD)/link/flush.log
+	$(call scanflush_top_fault,tile_link,--fault macro-link --instance 'g_row[1].g_tile[5].u_tile')
+	grep -q "scan: FAIL txp_tile_broken chain [0-3] is tied to a constant" $(SCAN_TOP_BAD)/tile_link/trace.log
+	grep -q "scan: FAIL chain 13 passes through g_row\[1\].g_tile\[5\].u_tile" $(SCAN_TOP_BAD)/tile_link/trace.log
+	$(call scanflush_top_fault_flush,tile_link)
+	grep -q "scanflush: chain 13 edge" $(SCAN_TOP_BAD)/tile_link/flush.log
+	grep -q "scanflush: FAIL, 1 of 20 chains" $(SCAN_TOP_BAD)/tile_link/flush.log
+	$(call scanflush_top_fault,clock,--fault clock --top txp_top --cells $(CELL_MODEL))
+	grep -q "scan: FAIL chain 1[6-8] mixes clocks: clk, ring_clk" $(SCAN_TOP_BAD)/clock/trace.log
+	grep -q "scan: FAIL chain 19 mixes clocks: clk, ring_clk" $(SCAN_TOP_BAD)/clock/trace.log
+	$(call scanflush_top_fault_flush,clock)
+	grep -q "scanflush: FAIL, 2 of 20 chains" $(SCAN_TOP_BAD)/clock/flush.log
+	$(call scanflush_top_fault,first_stage,--fault first-stage --top txp_top --cells $(CELL_MODEL))
+	grep -q "scan: FAIL chain .* ends on the synchronizer first stage" $(SCAN_TOP_BAD)/first_stage/trace.log
+	@echo "scanflush-top-bad-input: PASS, the cut links in the top and in tile 13, the mixed clocks and the first stage at a chain end were caught"
+
 # Both benches at 6, 8 and 10 multipliers
 # Every run of each bench, as the design files list them. The simulator's exit
 # status does not follow BENCH FAIL, so each log must end in BENCH PASS.
