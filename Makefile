@@ -50,14 +50,17 @@ slvt-check: tile-place top-place
 	$(PYTHON) scripts/slvt_share.py build/txp_tile/place/txp_tile.def
 	$(PYTHON) scripts/slvt_share.py build/txp_top/place/txp_top.def
 
+# The scan flush reads the tile's final netlist
+scanflush-tile scanflush-tile-bad-input: tile-final
+
 # Each of the project's own checks fails on a bad input
-check-tests: tile-place top-place
+check-tests: tile-place top-place tile-final
 	sh tests/floorplan/bad_floorplan.sh tile build/txp_tile/place/txp_tile.def
 	sh tests/floorplan/bad_floorplan.sh top build/txp_top/place/txp_top.def
 	sh tests/slvt/bad_share.sh build/txp_tile/place/txp_tile.def
-	$(MAKE) --no-print-directory fourstate-bad-input tile-slice-test
+	$(MAKE) --no-print-directory fourstate-bad-input tile-slice-test scanflush-tile-bad-input
 
-ci: test signoff-ci tile-ci tile-equiv early floorplan-check slvt-check check-tests
+ci: test signoff-ci tile-ci tile-equiv early floorplan-check slvt-check scanflush-tile check-tests
 
 # Full rebuild and sign-off of both levels, the tile first
 signoff-tile: tile-final
@@ -66,4 +69,11 @@ signoff-tile: tile-final
 signoff-top: signoff-tile top-final
 	signoff run signoff/txp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/txp_top
 
-signoff: signoff-top scanflush-tile top-flat top-insertion
+signoff: signoff-top scanflush-tile scanflush-top top-flat top-insertion
+
+# Small layout pictures for the README and the run records (ImageMagick, Debian package imagemagick)
+.PHONY: pictures
+pictures:
+	convert build/txp_tile/final/txp_tile.png -resize 180x -colors 64 runs/txp_tile.png
+	convert $(firstword $(wildcard build/txp_top/final/txp_top.png) build/txp_top/place/txp_top.png) \
+	  -resize 480x -colors 64 runs/txp_top.png
