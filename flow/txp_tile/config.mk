@@ -29,8 +29,10 @@ TILE_SIZE_FILE = $(TILE_ROOT)/build/txp_tile/synth/size.txt
 TILE_UTILIZATION := $(shell awk -v target=$(TILE_START_UTILIZATION) -v step=$(TILE_SCAN_AREA_STEP) \
   '$$1 == "registers" {registers = $$2} $$1 == "area" {area = $$2} \
    END {if (area > 0) printf "%.2f", target * area / (area + registers * step)}' $(TILE_SIZE_FILE) 2>/dev/null)
-$(if $(TILE_UTILIZATION),,$(error no synthesized size in $(TILE_SIZE_FILE)))
+# Before synthesis there is no size, and the floorplan stage stops without a utilization
+ifneq ($(TILE_UTILIZATION),)
 export CORE_UTILIZATION = $(TILE_UTILIZATION)
+endif
 export CORE_ASPECT_RATIO = 2
 export CORE_MARGIN = 0.54 0.54 0.27 0.27
 export POST_FLOORPLAN_TCL = $(TILE_SCRIPTS)/scan_swap.tcl
