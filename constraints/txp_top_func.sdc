@@ -13,8 +13,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Functional mode
 # scan_en is held low, as in operation, and the shift mode times the chains
-# at 10 ns.
-set_case_analysis 0 [get_ports scan_en]
+# at 10 ns. The layout flow sets scan_en_free before it reads this file, so
+# that its hold repair sees the shift paths too. scan_en is a constant in
+# both sign-off modes, so the flow leaves its own paths untimed.
+if {![info exists scan_en_free] || !$scan_en_free} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -44,10 +50,28 @@ set_output_delay {*}$core -max 377 $record_outputs
 set_output_delay {*}$core -min 0 $record_outputs
 
 # Scan ports
-set_input_delay {*}$core -max 424 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 377 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Chains 0 to 18 shift on the core clock and chain 19 on the ring clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 424 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_output_delay {*}$core -max 377 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring -max 424 [get_ports {scan_in[19]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$ring -max 377 [get_ports {scan_out[19]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[19]}]
+# The chains carry data only while scan_en is high, which is the shift mode.
+# The tiles' timing views cannot see scan_en select their flops' scan inputs,
+# so the wires from scan_in to the tiles and from the tiles to scan_out would
+# be held to the core period across the whole die. Setup on these ports is
+# cut here and timed in the shift mode, and hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]

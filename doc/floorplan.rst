@@ -187,13 +187,23 @@ register columns.
      - 5 columns from the west edge
    * - mid-row broadcast stage (``far_data``, ``far_valid``)
      - 340
-     - 5 columns west of the centre
+     - 9 half-height columns, four register widths apart, from 2 um west of
+       the centre
    * - mid-row return register (``mid_data``, ``mid_valid``)
      - 145
-     - 2 columns east of the centre
+     - 4 half-height columns, four register widths apart, from 2 um east of
+       the centre
    * - output register (``rec_data``, ``rec_valid``)
      - 145
      - 2 columns at the east edge
+
+Every bus of the spine crosses its middle. A mid-row column that filled all
+84 rows of its half would take the M2 tracks of every row there, where the
+crossing wires need them, and global routing overflowed along each such
+column. Each mid-row column therefore fills the lower or the upper half of its
+rows in turn, and the crossing wires pass it in the other half. Spreading the
+columns to four register widths took the global router's excess over its
+derated tracks from 591 to 480 tracks.
 
 The return chain must join each tile's record beside that tile, so that one
 145-bit chain of each row crosses each channel. If the records of a half row
@@ -204,13 +214,25 @@ wires.
 Clock plan
 ----------
 
-The core clock enters at the middle of the spine on the west edge. A balanced
-trunk runs along the spine to its middle, and an H-tree along the spine has
-one tap for each tile column, which feeds the ``clk`` pins of the north and
-south tile of that column. Each tile builds its own tree from its pin. The
-spine's registers hang on a branch that is delayed until they are clocked
-with the tile registers, not with the tile pins, because every port path of
-the spine runs between a spine register and a tile register.
+The core clock enters at the middle of the spine on the west edge. A trunk of
+two inverters runs along the middle of the spine to its centre, and an H-tree
+of inverters along the spine splits it three times, so that every one of the
+eight tile columns gets a tap at the same distance from the centre. Each tap
+drives the ``clk`` pins of the north and south tile of its column directly.
+Each tile builds its own tree from its pin. The trunk and the H-tree use
+inverters because an inverter stage on a long wire is faster than a buffer,
+and every way from the port passes an even number of them.
+
+The spine's registers are clocked with the tile registers, not with the tile
+pins, because every port path of the spine runs between a spine register and
+a tile register. Each tap therefore also drives the roots of register
+branches: one for the registers nearest that column, one for the registers
+that capture the track inputs, and one for each clock gate near the column.
+The tree builder grows a tree below each branch root, and each root is then
+delayed by a chain of buffers until the mean arrival of its registers meets
+the tile registers' arrival, that is, the tile pins' arrival plus the
+insertion that the tile's timing views hold. The ring clock gets a tree of its
+own from its port.
 
 .. list-table::
    :header-rows: 1
@@ -226,13 +248,60 @@ the spine runs between a spine register and a tile register.
    * - the specification's limit
      - 590 ps at most, spread 100 ps at most
 
+A delay at the root, after the ``clk`` port, moves every register of both
+levels alike, so it sets the tile pins inside their window without any skew.
+The tree is built on estimated wires, which read the routed trunk and H-tree
+about 20 ps late. The flow therefore aims the tile pins 10 ps past the end of
+their window on the estimate, and checks the window again on the extracted
+wires of the routed top. If the pins come out within 5 ps of the early end of
+their window there, the repair round after routing adds a root delay.
+
+The registers that capture the track inputs are clocked up to 45 ps earlier
+than the others. On the estimated wires the flow keeps them 45 ps inside the
+register window, which leaves them about 10 ps inside it once routed. The
+input budgets leave no early margin (0 ps), and the 5 % derate on a clock path
+of about 330 ps at the FF corner asks for some 55 ps of hold at these
+registers. Their setup margin is over 400 ps, so the earlier clock costs
+nothing. They stay within 47 ps (5 % of the period) of the mean arrival, as sign-off
+requires of the registers on port paths.
+
 Until the tree is built, the top's flow times every top register at 535 ps,
 the middle of the register window. It times the tile ``clk`` pins earlier by
-the part of the tile's tree that the tile's timing views already hold, so the
-tile registers land in the same window. Views of the placed tile hold no tree
-and their pins are taken at 535 ps. For views of the routed tile, set
-``TOP_TILE_VIEW_INSERTION`` in the top's flow settings to the tile's measured
-insertion delay.
+the part of the tile's tree that the tile's timing views already hold
+(``TOP_TILE_VIEW_INSERTION``), so the tile registers land in the same window.
+The flow reads that figure from the routed tile's final report, the mean
+insertion at the SS corner, so it follows the tile's views.
+
+The top's own checks measure the insertion flat, across both levels, on the
+final netlists and the extracted parasitics of each level (``make
+top-insertion``). For the routed top they give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival from the ``clk`` port
+     - SS
+     - FF
+   * - tile ``clk`` pins
+     - 295 to 301 ps
+     - 195 to 200 ps
+   * - tile registers, after their tile pin
+     - 216 to 236 ps
+     - 131 to 146 ps
+   * - top registers
+     - 496 to 528 ps, spread 32 ps
+     - 310 to 328 ps, spread 18 ps
+   * - tile registers
+     - 511 to 537 ps, spread 27 ps
+     - 326 to 345 ps, spread 19 ps
+   * - every register, flat
+     - 496 to 537 ps, spread 42 ps
+     - 310 to 345 ps, spread 35 ps
+
+Hold repair after the tree adds 1,684 hold buffers. 1,417 of them delay the
+672 track inputs, about two each, for the reason above, and 264 the scan links
+between neighbouring flip-flops of different branches. None lies on a path
+between the spine and a tile.
 
 Power plan
 ----------
@@ -281,6 +350,18 @@ check on V8. Signals route on M1 to M7, so the mesh layers hold no signal.
 The specification allows 2 % static drop on each supply. The tile takes 0.5 %
 from its M5 straps to its cells, and the top takes 1.5 % from its M9 pins to
 the tiles' M5 straps and the spine rails.
+
+The top is fed from the chip's supply bumps. Sign-off takes them as 16 um
+pads on a 50 um grid for each rail, the VSS grid offset by half a pitch, and
+feeds each supply at five points along every M9 strap of its own net that a
+pad covers. With the workload's power of both levels, about 168 mW of which
+the sixteen tiles draw 162 mW, the top's static drop is 1.0 % on VDD and
+1.06 % on VSS. A feed of one point at each bump's centre reads about 1.7 %,
+so the drop depends on the pads' size, and the bump map of the chip must be
+checked against these points.
+
+The spine takes the tiles' own LVT tap cell, so that the wells of both levels
+are tied by one kind of tap in the merged layout.
 
 Checking the floorplan
 ----------------------

@@ -25,11 +25,13 @@ proc half_rows { block low high } {
   return [lsort -integer -index 0 $rows]
 }
 
-# Put the registers of one pipeline stage in bit order into columns that fill
-# their half of the spine, the first column at x_start and the others towards
-# the east or west. Each bit then leaves on its own tracks, and the bus spreads
-# over the whole half of the spine instead of piling up at one place.
-proc place_stage { name row x_start direction patterns } {
+# Put the registers of one pipeline stage in bit order into columns, the first
+# column at x_start and the others towards the east or west, spread register
+# widths apart. Each bit then leaves on its own tracks, and the bus spreads
+# over the whole half of the spine instead of piling up at one place. With
+# parts above 1, each column fills one part of the half's rows, the parts in
+# turn from the bottom up.
+proc place_stage { name row x_start direction spread parts patterns } {
   upvar taken taken
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -67,7 +69,7 @@ proc place_stage { name row x_start direction patterns } {
     set width [expr { max($width, [[[lindex $flop 2] getMaster] getWidth]) }]
   }
   set site [lindex $rows 0 4]
-  set pitch [expr { (($width * 2 + $site - 1) / $site) * $site }]
+  set pitch [expr { (($width * $spread + $site - 1) / $site) * $site }]
   set x [expr { (round($x_start * $dbu) / $site) * $site }]
   if { $direction eq "west" } {
     set x [expr { $x - $width }]
@@ -76,8 +78,10 @@ proc place_stage { name row x_start direction patterns } {
   set first $x
   set index 0
   set columns 0
+  set part_rows [expr { ([llength $rows] + $parts - 1) / $parts }]
   while { $index < [llength $flops] } {
-    foreach entry $rows {
+    set first_row [expr { ($columns % $parts) * $part_rows }]
+    foreach entry [lrange $rows $first_row [expr { $first_row + $part_rows - 1 }]] {
       if { $index >= [llength $flops] } {
         break
       }
@@ -114,10 +118,16 @@ proc place_stage { name row x_start direction patterns } {
 }
 
 # Port registers at the west edge, mid-row stages at the middle, output
-# registers at the east edge
+# registers at the east edge.
+# Every bus of the spine crosses its middle. A mid-row column that filled all
+# rows of its half would take the lowest layer's tracks in every row where the
+# crossing wires need them, and global routing overflows along it. Each
+# mid-row column therefore fills half of the rows, and the crossing wires pass
+# it in the other half. The columns stand four register widths apart for the
+# same reason.
 foreach row {0 1} {
-  place_stage port $row 1.0 east {u_port.port_data}
-  place_stage mid_row $row $center west {u_dealer.far_data u_dealer.far_valid}
-  place_stage mid_row $row $center east {u_collector.mid_data u_collector.mid_valid}
-  place_stage output $row [expr { $die_width - 1.0 }] west {u_collector.rec_data u_collector.rec_valid}
+  place_stage port $row 1.0 east 2 1 {u_port.port_data}
+  place_stage mid_row $row [expr { $center - 2.0 }] west 4 2 {u_dealer.far_data u_dealer.far_valid}
+  place_stage mid_row $row [expr { $center + 2.0 }] east 4 2 {u_collector.mid_data u_collector.mid_valid}
+  place_stage output $row [expr { $die_width - 1.0 }] west 2 1 {u_collector.rec_data u_collector.rec_valid}
 }

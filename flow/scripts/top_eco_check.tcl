@@ -1,0 +1,58 @@
+# Timing check of the routed top on extracted wires, one corner a session
+
+# Read one corner's libraries only, as sign-off does. The port budgets then
+# refer to the register nearest this corner's mean arrival.
+set corner $::env(ECO_CORNER)
+foreach library $::env(ECO_LIBRARIES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+set_propagated_clock [all_clocks]
+
+# Extract once, in a session that writes no database, since extraction drops
+# the router's patches
+if {![file exists $::env(RESULTS_DIR)/5_route.spef] ||
+    [file mtime $::env(RESULTS_DIR)/5_route.spef] < [file mtime $::env(RESULTS_DIR)/5_route.odb]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_route.spef
+}
+read_spef $::env(RESULTS_DIR)/5_route.spef
+
+# Count the ends that miss setup, or hold by the top's margin
+set hold_margin $::env(TOP_HOLD_MARGIN)
+set ends 0
+foreach {kind margin} [list max 0 min $hold_margin] {
+  utl::redirectStringBegin
+  report_checks -path_delay $kind -format end -group_path_count 100000 -slack_max [expr {$margin - 0.001}]
+  incr ends [llength [regexp -all -inline -line {^\S+ \(\S+\)\s+\S+\s+\S+\s+-?[\d.]+} [utl::redirectStringEnd]]]
+}
+
+# Count the tile pins as one more end where they lie within 5 ps of the early
+# end of their window at the SS corner, and the repair round then delays the
+# common root. Pins past the late end stop the flow, since no repair takes
+# delay off the root.
+if {$corner eq "ss"} {
+  source $::env(TOP_SCRIPTS)/top_clock.tcl
+  lassign $::env(TOP_TILE_PIN_WINDOW) window_low window_high
+  set pin_mean [mean [clock_arrivals "" [tile_clock_pins]]]
+  puts [format "top_eco: tile pins at %.1f ps, window %s to %s ps" $pin_mean $window_low $window_high]
+  if {$pin_mean > $window_high} {
+    utl::error FLW 785 [format "Tile pins at %.1f ps lie past %s ps on the routed wires." $pin_mean $window_high]
+  }
+  if {$pin_mean < $window_low + 5} {
+    incr ends
+  }
+}
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "top_eco: %s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps; %d ends to repair" $corner \
+  $setup [total_negative_slack -max] $hold $ends]
+
+# Hand the count and the hold shortfall to the repair round
+set out [open $::env(ECO_ENDS) w]
+puts $out "$ends [expr {max(0.0, $hold_margin - $hold)}]"
+close $out
