@@ -64,6 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=1",
+      "+test=tables +seed=4",
       "+test=rings",
       "+test=core_reset +seed=2",
       "+test=ring_reset +seed=3"

@@ -9,6 +9,7 @@ package txp_ref_pkg;
   // intermediate results kept for coverage
   typedef struct packed {
     logic [2:0] bin;
+    logic [1:0][17:0] p;
     logic signed [17:0] w;
     logic [9:0][17:0] m;
     logic [2:0][17:0] s;
@@ -181,6 +182,7 @@ package txp_ref_pkg;
     record[143:138] = status;
 
     detail.bin = 3'(bin);
+    for (int a = 0; a < 2; a++) detail.p[a] = 18'(position[a]);
     detail.w = 18'(w);
     for (int a = 0; a < 2; a++)
       for (int j = 0; j < 5; j++) detail.m[5 * a + j] = 18'(m[a][j]);

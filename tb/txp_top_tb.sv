@@ -136,6 +136,7 @@ module txp_top_tb;
   image_t tables [16];
   logic [1:0] control_model = 2'b00;
   int unsigned counters [2][4];
+  bit [15:0] latches [2][4];
 
   function automatic logic [15:0] register_value(input logic [15:0] address);
     if (address == 16'h0000) return {14'h0, control_model};
@@ -166,6 +167,12 @@ module txp_top_tb;
   int latency_max = -1;
   int records_checked = 0;
   int transfers_total = 0;
+
+  // table sweep and its coverage
+  bit sweep = 1'b0;
+  bit saturate = 1'b0;
+  bit bin_seen [16][7];
+  bit limit_seen [16][15][2];
 
   int stream_mode [2] = '{MODE_IDLE, MODE_IDLE};
   int stream_budget [2] = '{0, 0};
@@ -204,7 +211,10 @@ module txp_top_tb;
       core_reset_low = 1'b0;
       for (int s = 0; s < 2; s++) begin
         deal_count[s] = 0;
-        for (int c = 0; c < 4; c++) counters[s][c] = 0;
+        for (int c = 0; c < 4; c++) begin
+          counters[s][c] = 0;
+          latches[s][c] = '0;
+        end
       end
     end
 
@@ -213,10 +223,12 @@ module txp_top_tb;
       if (!core_reset_low) ready_rule(s);
       if (accepted) begin
         transfer_t transfer;
+        detail_t detail;
         transfer.step = core_step;
         transfer.tile = 8 * s + deal_count[s] % 8;
         transfer.track = trk_data[s];
-        transfer.record = reference(trk_data[s], tables[transfer.tile]);
+        transfer.record = transport(trk_data[s], tables[transfer.tile], detail);
+        if (sweep) note_sweep(transfer.tile, transfer.record, detail);
         transfer.drop_after = core_reset_low ? core_reset_start + 2 : -1;
         flights[s].push_back(transfer);
         deal_count[s]++;
@@ -338,6 +350,42 @@ module txp_top_tb;
   // tracks stay in the loaded bins when the limit is set
   int cot_limit = 0;
 
+  // Each tile takes every bin in turn, then a track beyond the last edge and four extreme tracks, which fall
+  // in bin 5. The extreme tracks hold every x at one limit and every C term at one limit.
+  function automatic track_t sweep_track(input int s, input track_t track);
+    int tile = 8 * s + deal_count[s] % 8;
+    int category = (deal_count[s] / 8) % 11;
+    if (category < 7) begin
+      int low = (category == 0) ? 0 : int'(tables[tile][16 * category - 1]) + 1;
+      int high = (category == 6) ? 32768 : int'(tables[tile][16 * category + 15]);
+      int magnitude = $urandom_range(high, low);
+      track[47:32] = 16'(($urandom_range(1) == 1) ? -magnitude : magnitude);
+    end else begin
+      logic [15:0] x = ((category - 7) % 2 == 1) ? 16'h7fff : 16'h8000;
+      logic [15:0] c = ((category - 7) / 2 == 1) ? 16'h7fff : 16'h8000;
+      for (int f = 0; f < 5; f++) track[16 * f +: 16] = x;
+      for (int k = 0; k < 15; k++) track[80 + 16 * k +: 16] = c;
+    end
+    return track;
+  endfunction
+
+  // terms 0 and 1 are P0 and P1, then M00 to M14, S00, S01 and S11
+  function automatic string term_name(input int term);
+    string names [3] = '{"S00", "S01", "S11"};
+    if (term < 2) return $sformatf("P%0d", term);
+    if (term < 12) return $sformatf("M%0d%0d", (term - 2) / 5, (term - 2) % 5);
+    return names[term - 12];
+  endfunction
+
+  function automatic void note_sweep(input int tile, input record_t record, input detail_t detail);
+    logic [14:0][17:0] terms = {detail.s, detail.m, detail.p};
+    bin_seen[tile][record[142] ? 6 : int'(detail.bin)] = 1'b1;
+    for (int i = 0; i < 15; i++) begin
+      if ($signed(terms[i]) == 131071) limit_seen[tile][i][1] = 1'b1;
+      if ($signed(terms[i]) == -131072) limit_seen[tile][i][0] = 1'b1;
+    end
+  endfunction
+
   function automatic int choose_gap(input int mode);
     int draw = $urandom_range(99);
     if (mode == MODE_GAPS) begin
@@ -363,6 +411,10 @@ module txp_top_tb;
           offer_is_file[s] = track_queue[s].size() > 0;
           offer[s] = offer_is_file[s] ? track_queue[s].pop_front() : random_track();
           if (!offer_is_file[s] && cot_limit > 0) offer[s][47:32] = 16'($urandom_range(2 * cot_limit) - cot_limit);
+          if (!offer_is_file[s] && sweep) offer[s] = sweep_track(s, offer[s]);
+
+          // q/pT at -2^15 clamps w, so every record counts as saturated
+          if (!offer_is_file[s] && saturate) offer[s][15:0] = 16'h8000;
           offer_valid[s] = 1'b1;
           if (stream_budget[s] > 0) stream_budget[s]--;
         end
@@ -471,7 +523,10 @@ module txp_top_tb;
         control_model = data[1:0];
         if (data[2])
           for (int s = 0; s < 2; s++)
-            for (int c = 0; c < 4; c++) counters[s][c] = 0;
+            for (int c = 0; c < 4; c++) begin
+              counters[s][c] = 0;
+              latches[s][c] = '0;
+            end
       end else if (address >= 16'h1000 && address < 16'h1800 && address[6:0] < 96) begin
         tables[address[10:7]][address[6:0]] = data;
       end else if (address >= 16'h1800 && address[15:7] == 9'h030 && address[6:0] < 96) begin
@@ -822,6 +877,89 @@ module txp_top_tb;
     drain();
   endtask
 
+  // Sweep tables have rising edges and J rows of one sign in bin 5. An |J| of at least 18,432 there clamps every
+  // P and M term of an extreme track at any offset. Zero and all ones are left out, because an unwritten word may
+  // hold them.
+  function automatic logic [15:0] sweep_word(input int bin, input int word);
+    if (word == 15) return 16'(4096 * (bin + 1) + $urandom_range(2047));
+    if (bin == 5 && word < 5) return 16'(-$urandom_range(32768, 18432));
+    if (bin == 5 && word < 10) return 16'($urandom_range(32767, 18432));
+    return random_word();
+  endfunction
+
+  function automatic bit word_taken(input image_t words, input int count, input logic [15:0] value);
+    if (value == 16'h0000 || value == 16'hffff) return 1'b1;
+    for (int a = 0; a < count; a++)
+      if (words[a] == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic run_tables();
+    image_t words;
+    int tile_word [16];
+    int budget = 3 * 8 * 11;
+
+    // distinct words in every bin by broadcast, then one word of each tile on its own
+    for (int a = 0; a < 96; a++)
+      do words[a] = sweep_word(a / 16, a % 16);
+      while (word_taken(words, a, words[a]));
+    for (int a = 0; a < 96; a++) void'(ring_load(16'h1800 + 16'(a), words[a]));
+    ring_flush();
+    for (int t = 0; t < 16; t++) begin
+      logic [15:0] value;
+      tile_word[t] = 16 * (t % 6) + t;
+      do value = (t == 15) ? words[tile_word[t]] + 16'($urandom_range(255, 1))
+                           : words[tile_word[t]] ^ 16'($urandom_range(255, 1));
+      while (word_taken(words, 96, value));
+      void'(ring_load(16'h1000 + 16'(128 * t + tile_word[t]), value));
+    end
+    ring_flush();
+
+    // each tile's own word and two broadcast words, which cover every word index
+    for (int t = 0; t < 16; t++) begin
+      read_exact(16'h1000 + 16'(128 * t + tile_word[t]));
+      read_exact(16'h1000 + 16'(128 * t + 16 * ((t + 2) % 6) + (t + 5) % 16));
+      read_exact(16'h1000 + 16'(128 * t + 16 * ((t + 4) % 6) + (t + 10) % 16));
+    end
+    ring_flush();
+    progress("every word loaded, a sample of each tile read back");
+
+    // The sweep, with both streams disabled for a while to count stalls. The coverage flags are cleared here,
+    // because a simulator may start the bench's variables at ones.
+    for (int t = 0; t < 16; t++) begin
+      for (int b = 0; b < 7; b++) bin_seen[t][b] = 1'b0;
+      for (int i = 0; i < 15; i++) limit_seen[t][i] = '{1'b0, 1'b0};
+    end
+    sweep = 1'b1;
+    set_streams(MODE_GAPS, budget);
+    enable_streams(2'b11);
+    while (stream_budget[0] > budget / 2 || stream_budget[1] > budget / 2) core_cycles(100);
+    enable_streams(2'b00);
+    core_cycles(4 * II);
+    enable_streams(2'b11);
+    while (stream_budget[0] != 0 || stream_budget[1] != 0) core_cycles(100);
+    drain();
+    sweep = 1'b0;
+    progress("bin sweep");
+
+    // one line for each tile that missed a bin or a limit
+    for (int t = 0; t < 16 && errors < 10; t++) begin
+      string missed = "";
+      for (int b = 0; b < 6; b++)
+        if (!bin_seen[t][b]) missed = {missed, $sformatf(" bin%0d", b)};
+      if (!bin_seen[t][6]) missed = {missed, " beyond"};
+      for (int i = 0; i < 15; i++)
+        if (!limit_seen[t][i][0] || !limit_seen[t][i][1]) missed = {missed, " ", term_name(i)};
+      if (missed != "") fail($sformatf("bench: tile %0d missed tracks or 18-bit limits:%0s", t, missed));
+    end
+
+    // every counter of both streams above zero
+    check_counters(2'b11);
+    for (int s = 0; s < 2; s++)
+      for (int c = 0; c < 4; c++)
+        if (counters[s][c] == 0) fail($sformatf("bench: counter %0d of stream %0d stayed at zero", c, s));
+  endtask
+
   logic [31:0] count_line [1];
   logic [15:0] table_lines [512];
   logic [7:0] index_lines [8192];
@@ -898,20 +1036,44 @@ module txp_top_tb;
     if (latency_max != latency_min) fail($sformatf("latency spread %0d", latency_max - latency_min));
   endtask
 
-  // every half of the counters of the selected streams, with the traffic stopped
+  // Read every half of the counters of the selected streams, with the traffic stopped. The high halves go
+  // after all low halves, so that a repeated low-half read cannot come after its high half.
   task automatic check_counters(input logic [1:0] streams);
     for (int s = 0; s < 2; s++)
       if (streams[s])
+        for (int c = 0; c < 4; c++) read_expect(16'h0010 + 16'(8 * s + 2 * c), counters[s][c][15:0]);
+    ring_flush();
+    for (int s = 0; s < 2; s++)
+      if (streams[s])
         for (int c = 0; c < 4; c++) begin
-          read_expect(16'h0010 + 16'(8 * s + 2 * c), counters[s][c][15:0]);
           read_expect(16'h0011 + 16'(8 * s + 2 * c), counters[s][c][31:16]);
+          latches[s][c] = counters[s][c][31:16];
         end
+    ring_flush();
+  endtask
+
+  // high halves alone return what the last low-half reads latched
+  task automatic check_latches();
+    for (int s = 0; s < 2; s++)
+      for (int c = 0; c < 4; c++) read_expect(16'h0011 + 16'(8 * s + 2 * c), latches[s][c]);
     ring_flush();
   endtask
 
   task automatic check_halves(input string what, input logic [31:0] value, input longint earliest, input longint latest);
     if (longint'(value) < earliest - 3 || longint'(value) > latest)
       fail($sformatf("%0s read %0d, bench count %0d to %0d", what, value, earliest, latest));
+  endtask
+
+  // low half of a counter that is still counting, away from a wrap of its low half
+  task automatic read_running(input string what, input int s, input int c);
+    logic [15:0] low;
+    longint earliest = longint'(counters[s][c]);
+    longint latest;
+    read_value(16'h0010 + 16'(8 * s + 2 * c), low);
+    latest = longint'(counters[s][c]);
+    if ((earliest - 3) >>> 16 != latest >>> 16) fail($sformatf("bench: the %0s read met a wrap", what));
+    check_halves(what, {16'(latest >>> 16), low}, earliest, latest);
+    latches[s][c] = 16'(latest >>> 16);
   endtask
 
   task automatic run_rings();
@@ -928,11 +1090,7 @@ module txp_top_tb;
                                16'h1060, 16'h107f, 16'h17ff, 16'h1800, 16'h1805, 16'h185f, 16'h1860, 16'h2000,
                                16'h8000, 16'hffff};
 
-    // stream 1 stalls from here on, so its stall counter runs up to the wrap
-    stream_mode[1] = MODE_FULL;
-    stream_budget[1] = 1;
-
-    // load and read back
+    // load
     for (int a = 0; a < 128; a++) words[a] = random_word();
     words[15] = 16'hffff;
     for (int a = 0; a < 16; a++) void'(ring_load(16'h1800 + 16'(a), words[a]));
@@ -941,6 +1099,36 @@ module txp_top_tb;
       if (b != 2) void'(ring_load(16'h1800 + 16'(16 * b + 15), words[16 * b + 15]));
     for (int t = 0; t < 16; t++) void'(ring_load(16'h1000 + 16'(128 * t + 13), random_word()));
     ring_flush();
+
+    // Both streams run with saturated records from here on. Stream 1 never stops, so that its transfer counter
+    // wraps its low half, and every counter but the stall counters passes 2^16.
+    saturate = 1'b1;
+    stream_mode[0] = MODE_FULL;
+    stream_budget[0] = 600;
+    stream_mode[1] = MODE_FULL;
+    stream_budget[1] = -1;
+    enable_streams(2'b11);
+
+    // status while tracks are in flight, and after stream 0 has drained
+    core_cycles(3 * II + LATENCY_LIMIT);
+    read_value(16'h0001, value);
+    if (value !== 16'h0003) fail($sformatf("status %h during traffic on both streams, expected 0003", value));
+    read_exact(16'h0000);
+    while (stream_budget[0] != 0) core_cycles(100);
+    stream_mode[0] = MODE_GAPS;
+    stream_budget[0] = 200;
+    while (stream_budget[0] != 0) core_cycles(100);
+    stream_off(0);
+    while (flights[0].size() > 0) core_cycles(10);
+    core_cycles(8);
+    read_value(16'h0001, value);
+    if (value !== 16'h0002) fail($sformatf("status %h after stream 0 drained, expected 0002", value));
+    check_counters(2'b01);
+    progress("stream 0 counters after traffic");
+    stream_mode[0] = MODE_FULL;
+    stream_budget[0] = -1;
+
+    // table read-back and unused addresses
     for (int t = 0; t < 16; t++) begin
       read_exact(16'h1000 + 16'(128 * t + 13));
       read_exact(16'h1000 + 16'(128 * t + 32 + $urandom_range(15)));
@@ -954,38 +1142,15 @@ module txp_top_tb;
     void'(ring_write(16'h1860, 16'h1234));
     void'(ring_write(16'h1000 + 16'(128 * 5 + 100), 16'h4321));
     void'(ring_write(16'h2000, 16'h5555));
-    void'(ring_write(16'h0001, 16'h0003));
+    void'(ring_write(16'h0001, 16'h0000));
     void'(ring_write(16'h0010, 16'h1111));
     void'(ring_write(16'h0017, 16'h2222));
     read_exact(16'h0000);
-    read_exact(16'h0001);
     read_exact(16'h1000 + 16'(128 * 5 + 100));
     read_exact(16'h1000 + 16'(128 * 5 + 13));
     ring_flush();
-
-    // stream 0 traffic, status while tracks are in flight
-    stream_mode[0] = MODE_FULL;
-    stream_budget[0] = 600;
-    enable_streams(2'b01);
-    core_cycles(3 * II + LATENCY_LIMIT);
     read_value(16'h0001, value);
-    if (value !== 16'h0001) fail($sformatf("status %h during stream 0 traffic, expected 0001", value));
-    read_exact(16'h0000);
-    while (stream_budget[0] != 0) core_cycles(100);
-    stream_mode[0] = MODE_GAPS;
-    stream_budget[0] = 200;
-    while (stream_budget[0] != 0) core_cycles(100);
-    stream_off(0);
-    while (flights[0].size() > 0) core_cycles(10);
-    core_cycles(8);
-    read_value(16'h0001, value);
-    if (value !== 16'h0000) fail($sformatf("status %h after stream 0 drained, expected 0000", value));
-    check_counters(2'b01);
-    for (int c = 0; c < 4; c++)
-      if (c != 2) read_expect(16'h0018 + 16'(2 * c), 16'h0000);
-    read_expect(16'h0019, 16'h0000);
-    ring_flush();
-    progress("counters after traffic");
+    if (value !== 16'h0003) fail($sformatf("status %h after a write to it, expected 0003", value));
 
     // frames for other nodes, and runs that are not frames
     value = tables[3][13];
@@ -1015,40 +1180,46 @@ module txp_top_tb;
     progress("forwarded frames and runs");
 
     // control bits above the enables read zero
-    write_now(16'h0000, 16'hfff9);
-    read_exact(16'h0000);
-    write_now(16'h0000, 16'h0000);
+    write_now(16'h0000, 16'hfffb);
     read_exact(16'h0000);
     ring_flush();
 
-    // a low half that wraps between the two reads
+    // stream 1's transfer counter wraps its low half between a low-half and a high-half read
     margin = int'(real'(RING_DELAY + 6) * RING_PERIOD_NS / period_ns) + 40;
-    while (counters[1][2] < 32'(65536 - margin - 1000)) core_cycles(1000);
-    while (counters[1][2] < 32'(65536 - margin)) @(core_done);
-    earliest = longint'(counters[1][2]);
-    read_value(16'h001c, low);
-    latest = longint'(counters[1][2]);
+    while (counters[1][0] < 32'(65536 - margin - 1000)) core_cycles(1000);
+    while (counters[1][0] < 32'(65536 - margin)) @(core_done);
+    earliest = longint'(counters[1][0]);
+    read_value(16'h0018, low);
+    latest = longint'(counters[1][0]);
     if (latest >= 65536) fail("bench: the low-half read came after the wrap");
-    while (counters[1][2] < 32'd65536 + 32'd64) @(core_done);
-    read_expect(16'h0010, counters[0][0][15:0]);
-    read_value(16'h001d, high);
-    check_halves("stall counter across the wrap", {high, low}, earliest, latest);
-    earliest = longint'(counters[1][2]);
-    read_value(16'h001c, low);
-    latest = longint'(counters[1][2]);
-    read_value(16'h001d, high);
-    check_halves("stall counter after the wrap", {high, low}, earliest, latest);
+    while (counters[1][0] < 32'd65536 + 32'd64) @(core_done);
+    read_running("records sent on stream 1", 1, 1);
+    read_value(16'h0019, high);
+    check_halves("transfer counter across the wrap", {high, low}, earliest, latest);
+    earliest = longint'(counters[1][0]);
+    read_value(16'h0018, low);
+    latest = longint'(counters[1][0]);
+    read_value(16'h0019, high);
+    check_halves("transfer counter after the wrap", {high, low}, earliest, latest);
     if (high !== 16'h0001) fail($sformatf("high half %h after the wrap, expected 0001", high));
-    read_value(16'h001c, low);
+    latches[1][0] = high;
     progress("counter read across a low-half wrap");
 
-    // counter clear, latched halves too
-    stream_off(1);
-    core_cycles(8);
-    write_now(16'h0000, 16'h0004);
-    read_expect(16'h001d, 16'h0000);
+    // Every counter but the stall counters now holds more than 2^16. Each high half is read before and after a
+    // new low-half read.
+    while (counters[0][1] < 32'd65536 + 32'd256 || counters[1][1] < 32'd65536 + 32'd256) core_cycles(100);
+    drain();
+    saturate = 1'b0;
     for (int s = 0; s < 2; s++)
-      for (int c = 0; c < 4; c++) read_expect(16'h0010 + 16'(8 * s + 2 * c), 16'h0000);
+      if (counters[s][3] < 32'd65536) fail($sformatf("bench: only %0d saturated records on stream %0d", counters[s][3], s));
+    check_latches();
+    check_counters(2'b11);
+    progress("high halves after traffic");
+
+    // counter clear, latched halves too
+    write_now(16'h0000, 16'h0004);
+    check_latches();
+    check_counters(2'b11);
     write_now(16'h0000, 16'h0000);
     read_exact(16'h0000);
     ring_flush();
@@ -1228,6 +1399,7 @@ module txp_top_tb;
     case (test_name)
       "workload": run_workload();
       "gaps": run_gaps();
+      "tables": run_tables();
       "rings": run_rings();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
