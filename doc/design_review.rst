@@ -31,9 +31,10 @@ First review
        320 ps, tile registers 200 to 240 ps after their pin, and every
        register of both levels at 490 to 580 ps. Skew is one window over both
        levels and is measured on the flat design.
-     - Flat insertion and skew script at SS and FF on the routed design
-       (open). Flat hold at FF (open). Hold buffer count of the top in its run
-       record (open).
+     - Flat insertion script on the routed design: every register at 495.8
+       to 537.3 ps at SS and 309.7 to 345.0 ps at FF, spread 41.5 and
+       35.4 ps. Flat hold at FF +6.6 ps. The top's 1,684 hold buffers, none on
+       spine-to-tile paths, in the top's run record.
    * - DR-2
      - high
      - A static schedule that overlaps track n + 1 with track n at a fixed
@@ -63,8 +64,9 @@ First review
        register loads on its incoming valid or its own valid, so it loads
        zeros once after each record.
      - Every run of both benches checks in every cycle that the data is zero
-       while valid is low. The benches run on the netlists from random initial
-       states at sign-off. A start from all ones is not run yet (open).
+       while valid is low. The sign-off gatesim check runs every bench run on
+       the synthesized and final netlists of both levels from three random
+       starts and from all ones, and passes.
    * - DR-5
      - medium
      - After a core reset alone with a ring write pending, the frame returns
@@ -109,8 +111,10 @@ First review
        overflows or spills onto the M6 that feeds the tiles' power.
      - The spine is about 45 um tall, derived in the floorplan from the
        derated M2, M4 and M6 tracks with the power straps counted.
-     - Spine track budget in the floorplan document. Top global route with no
-       overflow, checked against the congestion map (open).
+     - Spine track budget in the floorplan document. The top's global route
+       still leaves 480 tracks over the router's derated capacity, none over
+       the physical tracks, and detailed routing is clean (open, listed as
+       pending).
    * - DR-10
      - medium
      - The nearest-size rule can pick 6 or 7 multipliers, whose throughput
@@ -161,8 +165,8 @@ five more cases.
      - Port budgets count from the mean clock arrival at the registers
        (``at_mean_arrival``), which puts the registers outside on the same
        window as this block's registers.
-     - Sign-off timing of the top with its port budgets at SS and FF (open).
-       Flat insertion and skew script (open).
+     - Sign-off timing of the top with its port budgets at SS and FF (setup
+       +54.7 ps, hold +9.6 ps, port skew 17 ps). Flat insertion script.
    * - R2-3
      - medium
      - A reset of one domain alone clears its toggle, which the other domain

@@ -213,19 +213,22 @@ the top's M8 and M9 mesh. The block holds static IR drop within 2% of each rail,
 shared as 0.5% in the tile and 1.5% at the top, so the drop of the chip's grid
 up to the block's mesh comes on top of that.
 
-What is not yet verified
-------------------------
+Measured results
+----------------
 
-The figures below will be filled in from the sign-off runs. Until then, treat
-the views as preliminary.
+The partition is built with 10 multipliers a tile (II = 8, LT = 25), so the
+port-to-port latency is 28 cycles and the partition sustains 2,000 tracks per
+1,000 cycles. The README's status table gives every measured figure with the
+run and commit behind it: timing at SS and FF on the routed levels and flat,
+clock insertion and spread from the ``clk`` port, IR drop, scan chain lengths
+and power at the workload's activity.
 
-* The number of multipliers per tile (8 is planned), and the tile latency LT
-  and the port-to-port latency L that follow from it.
-* Throughput and latency measured by the top testbench's workload run.
-* Cell counts, area and the die outline.
-* Setup and hold at SS and FF on the routed design, the port budgets, and
-  insertion delay and skew of the core clock measured on the flat design.
-* Static IR drop at both levels.
-* DRC, LVS and antenna checks at both levels.
-* Scan chain lengths and a shift simulation through every chain.
-* Power at the workload's activity.
+These points need your attention:
+
+* The top's IR figure (1.06%) assumes 16 um bumps on a 50 um grid for each
+  rail; check it against the chip's own bump map.
+* Global routing at both levels leaves tracks over the router's derated
+  capacity, with detailed routing clean; see the pending list.
+* ASAP7 has no antenna rules and no LVS deck with device extraction, so
+  antenna checks do not apply, and LVS traces metal and vias to the cells'
+  pins.

@@ -13,6 +13,9 @@ The partition is built as two levels in ASAP7 at 943 ps. The tile
 (``txp_top``) deals the tracks to the tiles, collects the records, and runs the
 register ring that loads the coefficient tables and reads the counters.
 
+The RTL is frozen at commit 5fd629f. From then on every RTL change names the
+report, review finding or failing test that asks for it.
+
 This document is the reference for the RTL, the reference model and the
 testbenches. Every number that verification needs is given here once. The
 interface specification describes the same behaviour from the ports and

@@ -80,3 +80,13 @@ something has a record beside this file.
      - 499 (derated capacity only)
      - 0
      - 3,836
+   * - top-route
+     - top
+     - e67008b
+     - GDS, whole sign-off (all checks pass but record)
+     - +54.7 (sign-off), +46.9 (flow)
+     - 0
+     - +9.6 (sign-off)
+     - 480 (derated capacity only)
+     - 0
+     - 2,227

@@ -13,27 +13,35 @@ the register ring that loads the coefficient tables and reads the counters.
 
 <img src="runs/txp_top.png" alt="txp_top layout" width="480"> <img src="runs/txp_tile.png" alt="txp_tile layout" width="120">
 
-The design is **not signed off**: the tile passes every check of the sign-off
-command, and the top is still being closed. The table gives each target of the
-specification against what was measured, with the run and the commit that the
-figure comes from. `signoff/pending` lists every open item.
+The RTL is frozen at commit 5fd629f. Both levels were rebuilt to GDS and run
+through the sign-off command: the tile gives SIGNOFF PASS, and the top passes
+every check that applies in its whole run (commit 55d16b4), apart from the
+record of its figures, which its `--record` run writes (see
+[runs/top-route.rst](runs/top-route.rst) for the verdict of that run). The
+table gives each target of the specification against what was measured, with
+the run and the commit that the figure comes from. `signoff/pending` lists
+what is open.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| records bit-exact against the reference model | every record | 1,525 model cases and every random run pass at 6, 8 and 10 multipliers | `make test`, 0d50654 |
-| sustained throughput, tracks per 1,000 cycles | at least 1,600; 2,000 at 10 multipliers | 2,000 | top bench, workload, 4a935bc |
-| latency, port to port | at most 40 cycles, constant | 28, spread 0 | top bench, workload, 4a935bc |
+| records bit-exact against the reference model | every record | 1,525 model cases and every random run pass at 6, 8 and 10 multipliers | `make test`, 4803050 |
+| sustained throughput, tracks per 1,000 cycles | at least 1,600; 2,000 at 10 multipliers | 2,000 | top sign-off, workload run, 55d16b4 |
+| latency, port to port | at most 40 cycles, constant | 28, spread 0 | top sign-off, workload run, 55d16b4 |
 | tile size | about 30,000 cells planned, at most 60,000 | 18,955 synthesized, 23,796 routed | tile sign-off, 79b0234 |
-| top size (own cells) | about 13,000 planned, at most 26,000 | 8,567 synthesized | top placement, adf0b35 |
+| top size (own cells) | about 13,000 planned, at most 26,000 | 9,896 synthesized, 16,993 routed | top sign-off, 55d16b4 |
 | tile outline | 2:1 at 58% starting utilization | 54.64 x 109.28 um, 58% with scan flops | tile-route, 79b0234 |
-| tile setup at SS, hold at FF | not negative | +39.1 ps, +6.3 ps | tile sign-off, 79b0234 |
-| tile clock insertion from its pin, SS | 200 to 240 ps (plan) | 216 to 236 ps, skew 19.6 ps | tile-route, 79b0234 |
-| insertion and skew from the top's `clk` port, SS and FF | at most 590 ps, at most 100 ps | open: top clock tree in progress | |
-| SLVT share | at most 35% of each level's cells | tile 20.0%, top 0% at placement | tile-route 79b0234, top placement adf0b35 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.19% | tile sign-off, ac73a04 |
+| top die, channels | two rows of eight tiles, channels at most 12 um | 467.2 x 269.5 um, channels 3.9 um | top-route, e67008b |
+| setup at SS, hold at FF | not negative | tile +39.1 ps, +6.3 ps; top +54.7 ps, +9.6 ps | tile sign-off 79b0234, top sign-off 55d16b4 |
+| flat timing, both levels, func SS and FF | not negative | setup +25.8 ps (SS), hold +6.6 ps (FF) | `make top-flat`, e67008b |
+| insertion from the top's `clk` port to every register | at most 590 ps, spread at most 100 ps | SS 495.8 to 537.3 ps (41.5 ps); FF 309.7 to 345.0 ps (35.4 ps) | `make top-insertion`, e67008b |
+| SLVT share | at most 35% of each level's cells | tile 20.0%, top 0% | tile-route 79b0234, top-route e67008b |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.19%, top 1.06% | tile sign-off ac73a04, top sign-off 55d16b4 |
 | scripted registers off their slice | none, at every checkpoint | none | tile-route, 79b0234 |
-| tile sign-off | SIGNOFF PASS | every check passes but `record` | tile sign-off, 79b0234 |
-| top sign-off | SIGNOFF PASS | not run yet | |
+| scan flush through every chain | all chains | tile 4 chains, top 20 chains pass | `make scanflush-tile scanflush-top`, 6b89a19 |
+| four-state reset check | no control output unknown | tile and top pass | `make fourstate`, 0d50654 |
+| global route overflow | none | tile 499, top 480 tracks over the derated capacity, none over the physical tracks; detailed routing clean | tile-route 79b0234, top-route e67008b |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off, 79b0234 |
+| top sign-off | SIGNOFF PASS | every check passes; record written by the `--record` run | top sign-off, 55d16b4 |
 
 ## Using the repository
 
