@@ -112,7 +112,7 @@ goals (2,000 tracks per 1,000 cycles, latency 28, spread 0). It failed only
 on record, because runs/signoff.csv had no row for the top yet, and on a
 pending row for mutants under which nothing failed any more (16 of 20 control
 mutants and 27 of 30 over all modules caught). The row was removed, and the
-top was run again with ``--record``.
+top was run again with ``--record``: ``SIGNOFF PASS txp_top: 29 passed``.
 
 The IR figure rests on a bump model of this project's choosing (16 um bumps
 on a 50 um grid for each rail, VSS offset by half a pitch); with one feed

@@ -13,14 +13,15 @@ the register ring that loads the coefficient tables and reads the counters.
 
 <img src="runs/txp_top.png" alt="txp_top layout" width="480"> <img src="runs/txp_tile.png" alt="txp_tile layout" width="120">
 
-The RTL is frozen at commit 5fd629f. Both levels were rebuilt to GDS and run
-through the sign-off command: the tile gives SIGNOFF PASS, and the top passes
-every check that applies in its whole run (commit 55d16b4), apart from the
-record of its figures, which its `--record` run writes (see
-[runs/top-route.rst](runs/top-route.rst) for the verdict of that run). The
-table gives each target of the specification against what was measured, with
-the run and the commit that the figure comes from. `signoff/pending` lists
-what is open.
+The RTL is frozen at commit 5fd629f. Both levels were rebuilt to GDS, and
+the sign-off command gives SIGNOFF PASS for each: the tile at commit 79b0234
+and the top, with its sixteen tile placements, at commit 55d16b4
+([runs/txp_tile-signoff.txt](runs/txp_tile-signoff.txt),
+[runs/txp_top-signoff.txt](runs/txp_top-signoff.txt)). The project's own
+checks pass too, except that global routing leaves tracks over the router's
+derated capacity, which `signoff/pending` lists. The table gives each target
+of the specification against what was measured, with the run and the commit
+that the figure comes from.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -41,7 +42,7 @@ what is open.
 | four-state reset check | no control output unknown | tile and top pass | `make fourstate`, 0d50654 |
 | global route overflow | none | tile 499, top 480 tracks over the derated capacity, none over the physical tracks; detailed routing clean | tile-route 79b0234, top-route e67008b |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off, 79b0234 |
-| top sign-off | SIGNOFF PASS | every check passes; record written by the `--record` run | top sign-off, 55d16b4 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | top sign-off, 55d16b4 |
 
 ## Using the repository
 
