@@ -17,7 +17,8 @@ TOP_SHIFT_SDC := $(CURDIR)/constraints/txp_top_shift.sdc
 TOP_THREADS := 6
 
 # Tile views and results. They are the tile flow's own targets, so no rule here
-# names them as prerequisites: a stage is dropped by its time stamp instead.
+# names them as prerequisites: a stage is dropped by its time stamp instead. Only
+# synthesis waits for them (order-only), so that a fresh build routes the tile first.
 TOP_TILE_VIEWS ?= $(CURDIR)/build/txp_tile/views
 TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/txp_tile.lef
 TOP_TILE_LIB_SS ?= $(TOP_TILE_VIEWS)/txp_tile_ss.lib
@@ -89,7 +90,7 @@ endef
 # Synthesis
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC)
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) | $(TOP_TILE_LIB_SS)
 	@mkdir -p $(@D)
 	set -o pipefail; gatesyn --top txp_top $(addprefix --lib ,$(TOP_CELL_LIBS) $(TOP_TILE_LIB_SS)) \
 	  --sdc $(TOP_SDC) --sdc-dir /opt/signoff --threads $(TOP_THREADS) \
