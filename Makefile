@@ -30,11 +30,11 @@ vectors:
 
 test: model vectors bench-multipliers fourstate
 
-# Sign-off checks that need only the sources
+# Sign-off checks that need only the sources; coverage since the RTL freeze
 signoff-ci:
 	signoff lock
-	signoff run signoff/txp_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_txp_tile
-	signoff run signoff/txp_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_txp_top
+	signoff run signoff/txp_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_txp_tile
+	signoff run signoff/txp_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_txp_top
 
 # Constraints and taps before routing
 early: tile-place top-place
