@@ -22,6 +22,7 @@ TOP_THREADS := 6
 TOP_TILE_VIEWS ?= $(CURDIR)/build/txp_tile/views
 TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/txp_tile.lef
 TOP_TILE_LIB_SS ?= $(TOP_TILE_VIEWS)/txp_tile_ss.lib
+TOP_TILE_LIB_TT ?= $(TOP_TILE_VIEWS)/txp_tile_tt.lib
 TOP_TILE_LIB_FF ?= $(TOP_TILE_VIEWS)/txp_tile_ff.lib
 TOP_TILE_GDS ?= $(CURDIR)/build/txp_tile/final/txp_tile.gds
 TOP_TILE_NETLIST ?= $(CURDIR)/build/txp_tile/final/txp_tile.v
@@ -56,6 +57,7 @@ TOP_OPENROAD = QT_QPA_PLATFORM=offscreen $(TOP_FLOW) run OPENROAD_EXE=$(shell co
 top_flow_value = $(patsubst $(1):%,%,$(shell $(MAKE) -s $(TOP_FLOW_ARGS) ASAP7_USE_VT='LVT RVT SLVT' print-$(1)))
 TOP_FLAT_SS_LIBS = $(eval TOP_FLAT_SS_LIBS := $(call top_flow_value,WC_NLDM_LIB_FILES))$(TOP_FLAT_SS_LIBS)
 TOP_FLAT_FF_LIBS = $(eval TOP_FLAT_FF_LIBS := $(call top_flow_value,BC_NLDM_LIB_FILES))$(TOP_FLAT_FF_LIBS)
+TOP_FLAT_TT_LIBS = $(eval TOP_FLAT_TT_LIBS := $(call top_flow_value,TC_NLDM_LIB_FILES))$(TOP_FLAT_TT_LIBS)
 
 # Stages and the scripts, settings and views that each reads.
 # A stage's database goes once one of them is newer, and the flow then starts again from that stage.
@@ -84,7 +86,7 @@ define top_drop_stale
 	done
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-picture top-views handoff-sdc \
   top-flat top-insertion top-flat-bad-input top-insertion-bad-input top-clean
 
 # Synthesis
@@ -192,6 +194,50 @@ $(TOP_FINAL)/txp_top.png: $(TOP_FINAL)/txp_top.def $(TOP_SCRIPTS)/top_final_pict
 	  PICTURE_DEF=$< PICTURE_FILE=$@ > /dev/null
 	@ls $@
 
+# Abstract and timing views of the routed top for chip integration, in the
+# functional mode, each corner in a session of its own with the tile's view of
+# that corner
+TOP_VIEW_DIR := $(TOP_BUILD)/views
+TOP_VIEWS := $(TOP_VIEW_DIR)/txp_top.lef $(TOP_VIEW_DIR)/txp_top_ss.lib $(TOP_VIEW_DIR)/txp_top_tt.lib \
+  $(TOP_VIEW_DIR)/txp_top_ff.lib
+top_view = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views.tcl RUN_LOG_NAME_STEM=6_8_top_views_$(1) \
+	  VIEW_DIR=$(TOP_VIEW_DIR) VIEW_NAME=$(1) VIEW_LIBRARIES='$(2)' VIEW_SDC=$(TOP_SDC) $(3) > /dev/null \
+	  || { tail -20 $(TOP_LOGS)/6_8_top_views_$(1).log; exit 1; }
+
+top-views: $(TOP_VIEWS)
+
+$(TOP_VIEWS) &: $(TOP_FINAL)/txp_top.def $(TOP_SCRIPTS)/top_views.tcl $(TOP_SDC)
+	@mkdir -p $(TOP_VIEW_DIR)
+	$(call top_view,ss,$(TOP_FLAT_SS_LIBS) $(TOP_TILE_LIB_SS),VIEW_LEF=1)
+	$(call top_view,tt,$(TOP_FLAT_TT_LIBS) $(TOP_TILE_LIB_TT))
+	$(call top_view,ff,$(TOP_FLAT_FF_LIBS) $(TOP_TILE_LIB_FF))
+	@grep -h "^top_views:" $(TOP_LOGS)/6_8_top_views_*.log
+
+# Constraints of each level and mode for hand-off, written out from the routed
+# database at the SS corner, so that the port budgets name their reference
+# register instead of calling the helper procedure
+HANDOFF_SDC_DIR := $(CURDIR)/build/handoff_sdc
+HANDOFF_SDCS := $(foreach level,txp_tile txp_top,$(foreach mode,func shift,$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc))
+handoff_sdc_tile = $(TILE_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/handoff_sdc.tcl RUN_LOG_NAME_STEM=6_10_handoff_sdc_$(1) \
+	  HANDOFF_LIBRARIES='$(TILE_SLOW_LIBS)' HANDOFF_ODB=$(TILE_RESULTS)/6_final.odb HANDOFF_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  HANDOFF_MODE_SDC=$(CURDIR)/constraints/txp_tile_$(1).sdc HANDOFF_SDC=$(HANDOFF_SDC_DIR)/txp_tile_$(1).sdc > /dev/null \
+	  || { tail -20 $(TILE_LOGS)/6_10_handoff_sdc_$(1).log; exit 1; }
+handoff_sdc_top = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/handoff_sdc.tcl RUN_LOG_NAME_STEM=6_10_handoff_sdc_$(1) \
+	  HANDOFF_LIBRARIES='$(TOP_FLAT_SS_LIBS) $(TOP_TILE_LIB_SS)' HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb \
+	  HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef HANDOFF_MODE_SDC=$(CURDIR)/constraints/txp_top_$(1).sdc \
+	  HANDOFF_SDC=$(HANDOFF_SDC_DIR)/txp_top_$(1).sdc > /dev/null \
+	  || { tail -20 $(TOP_LOGS)/6_10_handoff_sdc_$(1).log; exit 1; }
+
+handoff-sdc: $(HANDOFF_SDCS)
+
+$(HANDOFF_SDCS) &: $(TILE_FINAL_FILES) $(TOP_FINAL_FILES) $(TOP_SCRIPTS)/handoff_sdc.tcl $(wildcard $(CURDIR)/constraints/*.sdc)
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	$(call handoff_sdc_tile,func)
+	$(call handoff_sdc_tile,shift)
+	$(call handoff_sdc_top,func)
+	$(call handoff_sdc_top,shift)
+	@grep -h "^handoff_sdc:" $(TILE_LOGS)/6_10_handoff_sdc_*.log $(TOP_LOGS)/6_10_handoff_sdc_*.log
+
 # Flat checks across both levels: each tile copy gets the tile's parasitics by its path.
 # Each corner and mode is timed in a session of its own.
 TOP_FLAT := $(TOP_BUILD)/flat
@@ -240,4 +286,4 @@ top-flat-bad-input: $(TOP_FLAT_INPUTS)
 	@echo "top-flat-bad-input: the missing tile SPEF failed, as it must"
 
 top-clean:
-	rm -rf $(TOP_BUILD)/synth $(TOP_WORK) $(dir $(TOP_PLACED)) $(TOP_FINAL) $(TOP_FLAT)
+	rm -rf $(TOP_BUILD)/synth $(TOP_WORK) $(dir $(TOP_PLACED)) $(TOP_FINAL) $(TOP_FLAT) $(TOP_VIEW_DIR) $(HANDOFF_SDC_DIR)
