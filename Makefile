@@ -19,6 +19,7 @@ help:
 	@echo "make ci          what continuous integration runs"
 	@echo "make tile-final  the tile to GDS and its views"
 	@echo "make top-final   the top to GDS"
+	@echo "make handoff     the hand-off views of both levels in build/handoff"
 	@echo "make signoff     both levels rebuilt to GDS, sign-off of each and the project's own checks"
 
 # Reference model and the vector sets that it generates
@@ -70,6 +71,23 @@ signoff-top: signoff-tile top-final
 	signoff run signoff/txp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/txp_top
 
 signoff: signoff-top scanflush-tile scanflush-top top-flat top-insertion
+
+# Hand-off views of both levels for chip integration: GDS, LEF, Liberty at SS, TT
+# and FF, netlist, SPEF and the SDC of each mode, with their checksums
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: tile-final top-final top-views handoff-sdc
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/txp_tile $(HANDOFF)/txp_top
+	cp $(TILE_FINAL)/txp_tile.gds $(TILE_FINAL)/txp_tile.v $(HANDOFF)/txp_tile/
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/txp_tile/txp_tile.spef
+	cp $(addprefix build/txp_tile/views/,txp_tile.lef txp_tile_ss.lib txp_tile_tt.lib txp_tile_ff.lib) $(HANDOFF)/txp_tile/
+	cp $(HANDOFF_SDC_DIR)/txp_tile_func.sdc $(HANDOFF_SDC_DIR)/txp_tile_shift.sdc $(HANDOFF)/txp_tile/
+	cp $(TOP_FINAL)/txp_top.gds $(TOP_FINAL)/txp_top.v $(TOP_FINAL)/txp_top.spef $(HANDOFF)/txp_top/
+	cp $(addprefix $(TOP_VIEW_DIR)/,txp_top.lef txp_top_ss.lib txp_top_tt.lib txp_top_ff.lib) $(HANDOFF)/txp_top/
+	cp $(HANDOFF_SDC_DIR)/txp_top_func.sdc $(HANDOFF_SDC_DIR)/txp_top_shift.sdc $(HANDOFF)/txp_top/
+	cd $(HANDOFF) && sha256sum txp_tile/* txp_top/* > SHA256SUMS
+	@cat $(HANDOFF)/SHA256SUMS
 
 # Small layout pictures for the README and the run records (ImageMagick, Debian package imagemagick)
 .PHONY: pictures

@@ -12,8 +12,9 @@ in the Mulhouse-TXP interface document.
 Views
 -----
 
-The project's Makefile builds every view from a clean checkout, and the
-project's README states what was run to make them.
+The project's Makefile builds every view from a clean checkout (``make
+handoff`` collects them in ``build/handoff`` with their SHA-256 checksums), and
+the project's README states what was run to make them.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,8 @@ project's README states what was run to make them.
      - yes
      - yes
    * - Liberty
-     - SS and FF corners
-     - not provided, time the top from its netlist and SPEF
+     - SS, TT and FF corners, ``func`` mode
+     - SS, TT and FF corners, ``func`` mode
    * - netlist, scan inserted
      - yes
      - yes
@@ -40,6 +41,21 @@ project's README states what was run to make them.
      - ``func`` and ``shift`` modes
      - ``func`` and ``shift`` modes
 
+Each Liberty view is written from the routed level with its extracted
+parasitics, one corner to a session, from the ``func`` constraints without
+their driving cells; the top's views take the tile's view of the same corner.
+The timing models leave out exceptions that name ``-to`` or ``-through``
+points, so the top's model holds ``scan_out`` to the core period in the
+``func`` mode, which the SDC does not: it is tighter there, never looser.
+Every clock arc includes the block's own clock insertion. At the SS corner a
+track input must therefore be held until about 370 ps after the capturing edge
+at the ``clk`` port, and may settle as late as about 220 ps after that edge
+(setup -220 ps, hold +368 ps on ``trk0_data[0]``); a launching register whose
+own clock arrives in the block's register window (below) meets both.
+
+The hand-off SDC files are the project's mode constraints read on the routed
+level and written out again: the port budgets then name their reference
+register directly and need no helper procedure.
 The SS corner is 0.63 V and 100 C. Both levels carry 5% on-chip variation
 derates, 28 ps of setup uncertainty and 8 ps of hold uncertainty in every mode.
 

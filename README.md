@@ -50,6 +50,7 @@ that the figure comes from.
     make ci         # what continuous integration runs (bash .ci/run)
     make tile-final # the tile to GDS, with its LEF and SS, TT and FF Liberty views
     make top-final  # the top to GDS
+    make handoff    # GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels in build/handoff
     make signoff    # both levels rebuilt to GDS, then the sign-off command and the project's own checks
 
 The test command is `make test`. Everything is built under `build/`, which
