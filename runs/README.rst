@@ -90,3 +90,13 @@ something has a record beside this file.
      - 480 (derated capacity only)
      - 0
      - 2,227
+   * - top-midrow-trials
+     - top
+     - d326afc
+     - global route, two mid-row column placements
+     - -40.6 and -43.7 (global-route estimate, unrepaired)
+     - -1,050 and -1,248
+     - +4.6 and +11.3 (estimate)
+     - 675 and 447 (derated capacity only)
+     - not run
+     - 2,275 and 2,285 (design area less the tiles; 2,284 for the kept placement)

@@ -118,3 +118,41 @@ The IR figure rests on a bump model of this project's choosing (16 um bumps
 on a 50 um grid for each rail, VSS offset by half a pitch); with one feed
 point a bump it reads about 1.7%, so the chip's own bump map must be checked
 against it.
+
+Mid-row column trials at global route (commit d326afc)
+-------------------------------------------------------
+
+The global router's overflow against its derated capacity sits at the spine's
+centre (x 175 to 250 um, about 330 of the 480 tracks) and at the port
+registers on the west edge (about 60), one to three tracks on single gcell
+edges across the spine's height, all horizontal (M2 308, M4 94, M6 78). The
+centre holds the mid-row registers of both streams, whose pins take the lowest
+layer's tracks where the buses cross. Two placements of those columns were
+tried from the same netlist, each taken to global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mid-row columns
+     - Overflow (derated)
+     - Setup WNS at SS, global-route estimate
+     - Hold at FF, estimate
+   * - four register widths apart, half of the rows each (kept)
+     - 480
+     - -50.9 ps
+     - +9.1 ps
+   * - six register widths apart, half of the rows each
+     - 675
+     - -40.6 ps
+     - +4.6 ps
+   * - four register widths apart, a third of the rows each
+     - 447
+     - -43.7 ps
+     - +11.3 ps
+
+Neither removes the overflow: wider columns spread the registers' own wires
+over more gcells, and thinner ones move the peak rather than lowering it. The
+placement was kept, since the routed and signed-off layout stands on it; the
+setup estimates at global route are the unrepaired ones, which the extracted
+repair round closes (+46.9 ps). The row ``global_route_overflow`` stays
+pending.
