@@ -100,3 +100,13 @@ something has a record beside this file.
      - 675 and 447 (derated capacity only)
      - not run
      - 2,275 and 2,285 (design area less the tiles; 2,284 for the kept placement)
+   * - signoff-rebuild
+     - tile and top
+     - ccc1f96
+     - both levels rebuilt from an empty build folder to GDS, ``make signoff`` (SIGNOFF PASS at both levels)
+     - tile +39.1, top +54.7 (sign-off)
+     - 0
+     - tile +6.3, top +9.6 (sign-off)
+     - tile 499, top 480 (derated capacity only)
+     - 0
+     - tile 3,836, top 2,227

@@ -15,7 +15,10 @@ the register ring that loads the coefficient tables and reads the counters.
 
 The RTL is frozen at commit 5fd629f. Both levels were rebuilt to GDS, and
 the sign-off command gives SIGNOFF PASS for each: the tile at commit 79b0234
-and the top, with its sixteen tile placements, at commit 55d16b4
+and the top, with its sixteen tile placements, at commit 55d16b4, both with
+`--record`. Both levels were rebuilt again from an empty build folder at
+commit ccc1f96, to the same layouts and slacks, and `make signoff` gave
+SIGNOFF PASS txp_tile (27 checks passed) and SIGNOFF PASS txp_top (30 passed)
 ([runs/txp_tile-signoff.txt](runs/txp_tile-signoff.txt),
 [runs/txp_top-signoff.txt](runs/txp_top-signoff.txt)). The project's own
 checks pass too, except that global routing leaves tracks over the router's
@@ -33,16 +36,18 @@ that the figure comes from.
 | tile outline | 2:1 at 58% starting utilization | 54.64 x 109.28 um, 58% with scan flops | tile-route, 79b0234 |
 | top die, channels | two rows of eight tiles, channels at most 12 um | 467.2 x 269.5 um, channels 3.9 um | top-route, e67008b |
 | setup at SS, hold at FF | not negative | tile +39.1 ps, +6.3 ps; top +54.7 ps, +9.6 ps | tile sign-off 79b0234, top sign-off 55d16b4 |
-| flat timing, both levels, func SS and FF | not negative | setup +25.8 ps (SS), hold +6.6 ps (FF) | `make top-flat`, e67008b |
-| insertion from the top's `clk` port to every register | at most 590 ps, spread at most 100 ps | SS 495.8 to 537.3 ps (41.5 ps); FF 309.7 to 345.0 ps (35.4 ps) | `make top-insertion`, e67008b |
+| flat timing, both levels, func and shift at SS and FF | not negative | func: setup +25.8 ps (SS), hold +6.6 ps (FF); shift: setup +169.8 ps (SS), hold +6.6 ps (FF) | `make top-flat`, e67008b; `make signoff`, ccc1f96 |
+| insertion from the top's `clk` port to every register | at most 590 ps, spread at most 100 ps | SS 495.8 to 537.3 ps (41.5 ps); FF 309.7 to 345.0 ps (35.4 ps) | `make top-insertion`, e67008b; `make signoff`, ccc1f96 |
 | SLVT share | at most 35% of each level's cells | tile 20.0%, top 0% | tile-route 79b0234, top-route e67008b |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.19%, top 1.06% | tile sign-off ac73a04, top sign-off 55d16b4 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.22%, top 1.06% | `make signoff`, ccc1f96 |
 | scripted registers off their slice | none, at every checkpoint | none | tile-route, 79b0234 |
-| scan flush through every chain | all chains | tile 4 chains, top 20 chains pass | `make scanflush-tile scanflush-top`, 6b89a19 |
+| scan flush through every chain | all chains | tile 4 chains, top 20 chains pass | `make scanflush-tile scanflush-top`, 6b89a19; `make signoff`, ccc1f96 |
 | four-state reset check | no control output unknown | tile and top pass | `make fourstate`, 0d50654 |
 | global route overflow | none | tile 499, top 480 tracks over the derated capacity, none over the physical tracks; detailed routing clean | tile-route 79b0234, top-route e67008b |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off, 79b0234 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | top sign-off, 55d16b4 |
+| hand-off views | GDS, LEF, per-corner Liberty of the tile, constraints | both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode | `make handoff`, a254c86 |
+| continuous integration on a clean clone | passes, aims at 20 minutes | passes in 16 min 27 s | `bash .ci/run`, d326afc |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off, 79b0234; `make signoff`, ccc1f96 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | top sign-off, 55d16b4; `make signoff`, ccc1f96 |
 
 ## Using the repository
 
