@@ -36,8 +36,8 @@ and from four settings of the top's flow.
 The column pitch is the tile width plus the narrowest channel, rounded up to a
 multiple of 0.432 um. That is the common pitch of the placement sites and of
 the M3 and M5 tracks, so every tile pin lands on a track of the top and every
-column starts on a site. With the current tile view (51.84 x 103.68 um) you
-get:
+column starts on a site. With the routed tile's view (54.641 x 109.282 um,
+rows of 0.27 um, so 109.35 um of rows) you get:
 
 .. list-table::
    :header-rows: 1
@@ -45,18 +45,17 @@ get:
    * - Figure
      - Value
    * - column pitch
-     - 55.728 um
+     - 58.320 um
    * - channel between neighbouring tiles
-     - 3.888 um
-   * - die width, 2 x 2.16 + 7 x 55.728 + 51.84
-     - 446.256 um
-   * - die height, 2 x 2.70 + 2 x 103.68 + 45.36
-     - 258.12 um
+     - 3.679 um
+   * - die width, 2 x 2.16 + 7 x 58.32 + 54.641, on the 0.054 um grid
+     - 467.208 um
+   * - die height, 2 x 2.70 + 2 x 109.35 + 45.36
+     - 269.46 um
    * - spine
-     - y = 106.38 to 151.74 um
+     - y = 112.05 to 157.41 um
 
-The channels stay well under the specification's 12 um. A 55 x 110 um tile
-gives a die of about 470 x 270 um.
+The channels stay well under the specification's 12 um.
 
 Spine height
 ~~~~~~~~~~~~
@@ -117,7 +116,7 @@ The floorplan script finds the sixteen ``txp_tile`` instances and numbers each
 one by the top scan chain that enters it, because top chain c runs through
 tile c. It places tile c (c = 0 to 7) R0 with its lower edge on the top of
 the spine, and tile 8 + c MX with its upper edge on the bottom of the spine,
-both at x = 2.16 + c x 55.728 um, and fixes them. The rows outside the spine
+both at x = 2.16 + c x 58.32 um, and fixes them. The rows outside the spine
 are removed, so no standard cell stands over a tile or in a channel. Rows
 within 1.08 um of a tile edge are cut as well, which keeps the tile pins free
 for the router.

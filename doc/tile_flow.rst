@@ -63,11 +63,15 @@ document lists the targets of the single stages.
 Outline
 -------
 
-The core holds the synthesized cells at 58% utilization in a 2:1 rectangle,
-height twice the width. The die adds 0.27 um at each side and 0.54 um, two
-rows, at the top and bottom, which keeps the outer supply rails inside the die
-and the outline at 2:1. The flip-flops then grow by a quarter in the scan swap and
-buffering adds more, so the core ends up about 67% full after placement.
+The core holds the synthesized cells at 58% utilization once every flip-flop
+is a scan flip-flop, in a 2:1 rectangle, height twice the width. The flow sizes
+the core from the netlist before the scan swap, so its utilization setting is
+scaled by the area before the swap over the area after it; the swap adds the
+difference between SDFHx1 and DFFHQNx1, 0.0729 um2, to each of the 4,702
+flip-flops. The die adds 0.27 um at each side and 0.54 um, two rows, at the top
+and bottom, which keeps the outer supply rails inside the die and the outline
+at 2:1. Buffering, the clock tree and hold repair then fill the core to about
+66%.
 
 .. list-table::
    :header-rows: 1
@@ -78,10 +82,12 @@ buffering adds more, so the core ends up about 67% full after placement.
      - 18,955, of them 4,702 flip-flops
    * - cell area after synthesis
      - 3,053 um2
-   * - core, 3,053 um2 / 0.58 at 2:1
-     - 51.300 x 102.600 um, 950 sites by 380 rows
+   * - cell area with scan flip-flops, 3,053 + 4,702 x 0.0729
+     - 3,396 um2
+   * - core, 3,396 um2 / 0.58 at 2:1
+     - 54.054 x 108.000 um
    * - outline
-     - 51.840 x 103.680 um
+     - 54.641 x 109.282 um
 
 Pin plan
 --------
@@ -263,8 +269,10 @@ timing model would count the driving cell into every arc.
 Results
 -------
 
-Placed at MULTIPLIERS = 10, with scan flip-flops, clock gates, 5% derates and
-the clock uncertainty in, and ideal clocks:
+The figures below are those of the layout that was signed off at commit
+79b0234 and rebuilt, to the same figures, at commit ccc1f96 (``make
+signoff``). Placed at MULTIPLIERS = 10, with scan flip-flops, clock gates, 5%
+derates and the clock uncertainty in, and ideal clocks:
 
 .. list-table::
    :header-rows: 1
@@ -272,27 +280,25 @@ the clock uncertainty in, and ideal clocks:
    * - Figure
      - Value
    * - cells, without taps
-     - 21,092
+     - 20,877, of them 4,702 scan flip-flops
    * - cell area
-     - 3,546 um2, 67.4% of the core
+     - 3,546 um2, 60.7% of the core
    * - SLVT
-     - 17.4% of the cells
+     - 16.3% of the cells
    * - setup at SS, WNS and TNS
-     - +7.5 ps, 0 ps
+     - +15.5 ps, 0 ps
    * - hold at FF, WNS
-     - -42.7 ps, on port paths only, before hold repair
+     - -39.7 ps, before hold repair
    * - registers off their slice
      - 0 of 1,120
    * - scan chains
      - four, of 1,174 to 1,176 flip-flops
-   * - static drop estimate
-     - 0.36%
 
-The latest paths at SS end at the product registers of the MAC rows (+7.5 ps),
-through the multipliers, and at the accumulators (+22 ps). All other register
-groups have more than 55 ps to spare. The hold misses at FF come from the port
-budgets, described in the Tile port budgets document, and are left to the hold
-repair that follows the clock tree.
+The latest paths at SS end at the accumulators of the MAC rows (+15.5 ps) and
+at the product registers (+36.1 ps), through the multipliers. All other
+register groups have more than 60 ps to spare. The hold misses at FF come from
+the port budgets, described in the Tile port budgets document, and are left to
+the hold repair that follows the clock tree.
 
 The next table gives the figures after each later stage, with propagated
 clocks. The clock tree and global routing stages time estimated wires with both
@@ -306,30 +312,27 @@ corner in a session of its own.
      - Clock tree
      - Global routing
      - Final
-   * - cells, without taps
-     - 23,644
-     - 24,257
-     - 24,257
-   * - cell area and fill of the core
-     - 3,821 um2, 72.6%
-     - 3,866 um2, 73.5%
-     - 3,866 um2, 73.5%
-   * - SLVT
-     - 19.1%
-     - 19.1%
-     - 19.1%
+   * - design area and fill of the core
+     - 3,670 um2, 63%
+     - 3,871 um2, 66%
+     - 3,836 um2 in 23,796 cells, 65.7%
    * - setup at SS, WNS and TNS
-     - +30.2 ps, 0 ps
-     - -16.9 ps, -40.8 ps
+     - +7.1 ps, 0 ps
      - +14.4 ps, 0 ps
+     - +25.8 ps, 0 ps
    * - hold at FF and at SS, WNS
-     - +10.0 ps, +22.2 ps
-     - +10.1 ps, +31.1 ps
-     - +9.2 ps, +28.6 ps
+     - +10.0 ps, +28.1 ps
+     - +10.0 ps, +31.6 ps
+     - +6.6 ps, +29.5 ps
    * - registers off their slice
      - 0
      - 0
      - 0
+
+The final SLVT share is 20.0% of the cells. Global routing leaves 499 tracks
+over its derated capacity, with free physical tracks on every such edge, and
+detailed routing leaves no violation; the repair round on the extracted tile
+finds no end to repair.
 
 .. list-table::
    :header-rows: 1
@@ -338,14 +341,14 @@ corner in a session of its own.
      - SS
      - FF
    * - tree alone
-     - 192 to 201 ps
-     - 117 to 128 ps
-   * - final, with the root delay
-     - 205 to 224 ps, skew 19 ps
-     - 125 to 139 ps, skew 14 ps
-
-Detailed routing leaves no violation, and the repair round finds no end to
-repair. The late paths at SS still end at the product and accumulator registers.
+     - 183.1 to 195.0 ps
+     - 111.1 to 123.3 ps
+   * - after the tree's repair, with the root delay
+     - 217.8 to 229.9 ps, skew 12.1 ps
+     - 130.4 to 142.7 ps, skew 12.3 ps
+   * - final, extracted
+     - 216.4 to 236.0 ps, skew 19.6 ps
+     - 130.6 to 145.1 ps, skew 14.5 ps
 
 Sign-off extracts the final layout afresh and times each mode and corner in a
 session of its own. Its layout, deck and timing checks pass with these figures
@@ -359,18 +362,18 @@ in the ``func`` mode.
      - TT
      - FF
    * - setup WNS
-     - +24.0 ps
-     - +279.7 ps
-     - +364.6 ps
+     - +39.1 ps
+     - +284.1 ps
+     - +382.5 ps
    * - hold WNS
-     - +28.3 ps
-     - +18.7 ps
-     - +8.2 ps
+     - +29.3 ps
+     - +17.6 ps
+     - +6.3 ps
    * - mean clock arrival at the registers
-     - 212 ps
-     - 159 ps
-     - 131 ps
+     - 224 ps
+     - 168 ps
+     - 136 ps
 
-The clock slew at the registers is at most 31 ps at TT, the skew 18 ps, the
-port registers lie within 11 ps of the mean arrival, and the static drop is
-0.19% at 10.1 mW.
+The clock slew at the registers is at most 35 ps, the skew 19 ps, the port
+registers lie within 11 ps of the mean arrival, and the static drop is 0.22% at
+10.1 mW.

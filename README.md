@@ -34,7 +34,7 @@ that the figure comes from.
 | tile size | about 30,000 cells planned, at most 60,000 | 18,955 synthesized, 23,796 routed | tile sign-off, 79b0234 |
 | top size (own cells) | about 13,000 planned, at most 26,000 | 9,896 synthesized, 16,993 routed | top sign-off, 55d16b4 |
 | tile outline | 2:1 at 58% starting utilization | 54.64 x 109.28 um, 58% with scan flops | tile-route, 79b0234 |
-| top die, channels | two rows of eight tiles, channels at most 12 um | 467.2 x 269.5 um, channels 3.9 um | top-route, e67008b |
+| top die, channels | two rows of eight tiles, channels at most 12 um | 467.2 x 269.5 um, channels 3.68 um | top-route, e67008b |
 | setup at SS, hold at FF | not negative | tile +39.1 ps, +6.3 ps; top +54.7 ps, +9.6 ps | tile sign-off 79b0234, top sign-off 55d16b4 |
 | flat timing, both levels, func and shift at SS and FF | not negative | func: setup +25.8 ps (SS), hold +6.6 ps (FF); shift: setup +169.8 ps (SS), hold +6.6 ps (FF) | `make top-flat`, e67008b; `make signoff`, ccc1f96 |
 | insertion from the top's `clk` port to every register | at most 590 ps, spread at most 100 ps | SS 495.8 to 537.3 ps (41.5 ps); FF 309.7 to 345.0 ps (35.4 ps) | `make top-insertion`, e67008b; `make signoff`, ccc1f96 |
