@@ -20,7 +20,7 @@ help:
 	@echo "make tile-final  the tile to GDS and its views"
 	@echo "make top-final   the top to GDS"
 	@echo "make handoff     the hand-off views of both levels in build/handoff"
-	@echo "make signoff     both levels rebuilt to GDS, sign-off of each and the project's own checks"
+	@echo "make signoff     both levels rebuilt to GDS, sign-off of each, the project's own checks and the hand-off views"
 
 # Reference model and the vector sets that it generates
 model:
@@ -70,7 +70,7 @@ signoff-tile: tile-final
 signoff-top: signoff-tile top-final
 	signoff run signoff/txp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/txp_top
 
-signoff: signoff-top scanflush-tile scanflush-top top-flat top-insertion
+signoff: signoff-top scanflush-tile scanflush-top top-flat top-insertion handoff
 
 # Hand-off views of both levels for chip integration: GDS, LEF, Liberty at SS, TT
 # and FF, netlist, SPEF and the SDC of each mode, with their checksums
@@ -88,6 +88,18 @@ handoff: tile-final top-final top-views handoff-sdc
 	cp $(HANDOFF_SDC_DIR)/txp_top_func.sdc $(HANDOFF_SDC_DIR)/txp_top_shift.sdc $(HANDOFF)/txp_top/
 	cd $(HANDOFF) && sha256sum txp_tile/* txp_top/* > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
+	$(MAKE) --no-print-directory views-check
+
+# The pins of each level's LEF and Liberty views against its netlist's ports,
+# then the check's own test on a view with a pin taken out and one turned round
+.PHONY: views-check
+views-check:
+	for level in txp_tile txp_top; do \
+	  $(PYTHON) scripts/check_views.py --top $$level --netlist $(HANDOFF)/$$level/$$level.v \
+	    --lef $(HANDOFF)/$$level/$$level.lef $(foreach corner,ss tt ff,--lib $(HANDOFF)/$$level/$${level}_$(corner).lib) \
+	    || exit 1; \
+	done
+	sh tests/views/bad_views.sh txp_top $(HANDOFF)/txp_top
 
 # Small layout pictures for the README and the run records (ImageMagick, Debian package imagemagick)
 .PHONY: pictures

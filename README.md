@@ -44,7 +44,7 @@ that the figure comes from.
 | scan flush through every chain | all chains | tile 4 chains, top 20 chains pass | `make scanflush-tile scanflush-top`, 6b89a19; `make signoff`, ccc1f96 |
 | four-state reset check | no control output unknown | tile and top pass | `make fourstate`, 0d50654 |
 | global route overflow | none | tile 499, top 480 tracks over the derated capacity, none over the physical tracks; detailed routing clean | tile-route 79b0234, top-route e67008b |
-| hand-off views | GDS, LEF, per-corner Liberty of the tile, constraints | both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode | `make handoff`, a254c86 |
+| hand-off views | GDS, LEF, per-corner Liberty of the tile, constraints | both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode; the LEF and Liberty pins agree with each netlist's ports (534 tile, 1,045 top port bits) | `make handoff`, a254c86; `make views-check`, e4f5be8 |
 | continuous integration on a clean clone | passes, aims at 20 minutes | passes in 16 min 27 s | `bash .ci/run`, d326afc |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off, 79b0234; `make signoff`, ccc1f96 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS | top sign-off, 55d16b4; `make signoff`, ccc1f96 |
@@ -56,7 +56,7 @@ that the figure comes from.
     make tile-final # the tile to GDS, with its LEF and SS, TT and FF Liberty views
     make top-final  # the top to GDS
     make handoff    # GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels in build/handoff
-    make signoff    # both levels rebuilt to GDS, then the sign-off command and the project's own checks
+    make signoff    # both levels rebuilt to GDS, then the sign-off command and the project's own checks, then the hand-off views with their pin check
 
 The test command is `make test`. Everything is built under `build/`, which
 starts empty. The flow needs the installed OpenROAD-flow-scripts (`$FLOW_HOME`)
@@ -76,7 +76,7 @@ equivalence tools, with their versions and the steps that each runs, are in
 | `tests/` | vector sets (`cases/`) and the bad-input tests of the project's own checks |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | layout settings and scripts: floorplan, power grid, scan, slices, clock tree, routing, ECO |
-| `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, flat timing, clock insertion |
+| `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, flat timing, clock insertion, hand-off view pins |
 | `signoff/` | the sign-off configurations, the specification's locked limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
 | `tools/` | what is specific to the synthesis, layout, simulation and equivalence tools |
