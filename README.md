@@ -44,7 +44,7 @@ that the figure comes from.
 | scan flush through every chain | all chains | tile 4 chains, top 20 chains pass | `make scanflush-tile scanflush-top`, 6b89a19; `make signoff`, ccc1f96 |
 | four-state reset check | no control output unknown | tile and top pass | `make fourstate`, 0d50654 |
 | global route overflow | none | tile 499, top 480 tracks over the derated capacity, none over the physical tracks; detailed routing clean | tile-route 79b0234, top-route e67008b |
-| hand-off views | GDS, LEF, per-corner Liberty of the tile, constraints | both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode; the LEF and Liberty pins agree with each netlist's ports (534 tile, 1,045 top port bits) | `make handoff`, a254c86; `make views-check`, e4f5be8 |
+| hand-off views | GDS, LEF, per-corner Liberty of the tile, constraints | both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode; the LEF and Liberty pins agree with each netlist's ports (534 tile, 1,045 top port bits) | `make handoff`, a254c86; `make views-check`, a180391 |
 | continuous integration on a clean clone | passes, aims at 20 minutes | passes in 16 min 27 s | `bash .ci/run`, d326afc |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off, 79b0234; `make signoff`, ccc1f96 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS | top sign-off, 55d16b4; `make signoff`, ccc1f96 |
