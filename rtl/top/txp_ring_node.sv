@@ -46,15 +46,28 @@ module txp_ring_node (
   logic                     answered_now;
   logic [15:0]              out_next;
 
-  // Input stages. They have no reset, so that a word sampled together with
-  // the first high sample of the reset synchronizer reaches stage 3 just as
-  // the synchronized reset releases it. A frame that starts at the first
-  // ring edge after the reset therefore gets through whole.
+  // Stages 1 and 2 are the input stages. They have no reset, so that a word
+  // sampled together with the first high sample of the reset synchronizer
+  // reaches stage 3 just as the synchronized reset releases it. A frame that
+  // starts at the first ring edge after the reset therefore gets through
+  // whole. The ring reset clears the valid bits of stages 3 to 11. Each array
+  // is written by one block, since a variable that an always_ff block writes
+  // may have no other writer.
   always_ff @(posedge ring_clk) begin
     stage_valid[1] <= ring_in_valid;
-    stage_data[1] <= ring_in_data;
     stage_valid[2] <= stage_valid[1];
-    stage_data[2] <= stage_data[1];
+    if (!ring_rst_n) begin
+      stage_valid[LAST:3] <= '0;
+    end else begin
+      stage_valid[LAST:3] <= stage_valid[LAST-1:2];
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    stage_data[1] <= ring_in_data;
+    for (int k = 2; k <= LAST; k++) begin
+      stage_data[k] <= (k == TAGGED) ? header_next : stage_data[k-1];
+    end
   end
 
   // Find a frame: three words between idles, header at stage 6
@@ -81,21 +94,6 @@ module txp_ring_node (
     if (refuse) begin
       header_next[DONE_BIT] = 1'b1;
       header_next[ERROR_BIT] = 1'b1;
-    end
-  end
-
-  // Delay line, cleared by the ring reset
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      stage_valid[LAST:3] <= '0;
-    end else begin
-      stage_valid[LAST:3] <= stage_valid[LAST-1:2];
-    end
-  end
-
-  always_ff @(posedge ring_clk) begin
-    for (int k = 3; k <= LAST; k++) begin
-      stage_data[k] <= (k == TAGGED) ? header_next : stage_data[k-1];
     end
   end
 
