@@ -16,6 +16,18 @@ register ring that loads the coefficient tables and reads the counters.
 The RTL is frozen at commit 5fd629f. From then on every RTL change names the
 report, review finding or failing test that asks for it.
 
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Report
+   * - 71ae74f
+     - The ring node's stage arrays are each written by one ``always_ff``
+       block; behaviour unchanged.
+     - The bench's simulator reported a second writer of ``stage_data``
+       beside an ``always_ff`` block, which SystemVerilog forbids.
+
 This document is the reference for the RTL, the reference model and the
 testbenches. Every number that verification needs is given here once. The
 interface specification describes the same behaviour from the ports and
