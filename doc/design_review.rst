@@ -31,10 +31,10 @@ First review
        320 ps, tile registers 200 to 240 ps after their pin, and every
        register of both levels at 490 to 580 ps. Skew is one window over both
        levels and is measured on the flat design.
-     - Flat insertion script on the routed design: every register at 495.8
-       to 537.3 ps at SS and 309.7 to 345.0 ps at FF, spread 41.5 and
-       35.4 ps. Flat hold at FF +6.6 ps. The top's 1,684 hold buffers, none on
-       spine-to-tile paths, in the top's run record.
+     - Flat insertion script on the routed design (commit 32a8ff5): every
+       register at 503.0 to 538.5 ps at SS and 312.6 to 346.1 ps at FF,
+       spread 35.6 and 33.5 ps. Flat hold at FF +6.6 ps. The top's 1,660 hold
+       buffers, none on spine-to-tile paths, in the top's run record.
    * - DR-2
      - high
      - A static schedule that overlaps track n + 1 with track n at a fixed
@@ -112,7 +112,7 @@ First review
      - The spine is about 45 um tall, derived in the floorplan from the
        derated M2, M4 and M6 tracks with the power straps counted.
      - Spine track budget in the floorplan document. The top's global route
-       still leaves 480 tracks over the router's derated capacity, none over
+       still leaves 386 tracks over the router's derated capacity, none over
        the physical tracks, and detailed routing is clean (open, listed as
        pending).
    * - DR-10

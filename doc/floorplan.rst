@@ -202,7 +202,9 @@ crossing wires need them, and global routing overflowed along each such
 column. Each mid-row column therefore fills the lower or the upper half of its
 rows in turn, and the crossing wires pass it in the other half. Spreading the
 columns to four register widths took the global router's excess over its
-derated tracks from 591 to 480 tracks.
+derated tracks from 591 to 480 tracks; the top rebuilt after the ring node's
+RTL change (commit 32a8ff5) leaves 386, still over, none over the physical
+tracks.
 
 The return chain must join each tile's record beside that tile, so that one
 145-bit chain of each row crosses each channel. If the records of a half row
@@ -273,7 +275,7 @@ insertion at the SS corner, so it follows the tile's views.
 
 The top's own checks measure the insertion flat, across both levels, on the
 final netlists and the extracted parasitics of each level (``make
-top-insertion``). For the routed top they give:
+top-insertion``). For the routed top (commit 32a8ff5) they give:
 
 .. list-table::
    :header-rows: 1
@@ -282,25 +284,26 @@ top-insertion``). For the routed top they give:
      - SS
      - FF
    * - tile ``clk`` pins
-     - 295 to 301 ps
-     - 195 to 200 ps
+     - 301 to 303 ps
+     - 199 to 201 ps
    * - tile registers, after their tile pin
      - 216 to 236 ps
      - 131 to 146 ps
    * - top registers
-     - 496 to 528 ps, spread 32 ps
-     - 310 to 328 ps, spread 18 ps
+     - 503 to 535 ps, spread 32 ps
+     - 313 to 336 ps, spread 24 ps
    * - tile registers
-     - 511 to 537 ps, spread 27 ps
-     - 326 to 345 ps, spread 19 ps
+     - 517 to 539 ps, spread 22 ps
+     - 330 to 346 ps, spread 16 ps
    * - every register, flat
-     - 496 to 537 ps, spread 42 ps
-     - 310 to 345 ps, spread 35 ps
+     - 503 to 539 ps, spread 36 ps
+     - 313 to 346 ps, spread 34 ps
 
-Hold repair after the tree adds 1,684 hold buffers. 1,417 of them delay the
-672 track inputs, about two each, for the reason above, and 264 the scan links
-between neighbouring flip-flops of different branches. None lies on a path
-between the spine and a tile.
+Hold repair after the tree adds 1,660 hold buffers. Of the 1,596 that carry
+the repair's name, 1,347 delay the 672 track inputs, about two each, for the
+reason above, and 247 the scan links between neighbouring flip-flops of
+different branches (traced on the final netlist of commit 32a8ff5). None of
+them lies on a path between the spine and a tile.
 
 Power plan
 ----------

@@ -110,3 +110,13 @@ something has a record beside this file.
      - tile 499, top 480 (derated capacity only)
      - 0
      - tile 3,836, top 2,227
+   * - top-ring-node-rebuild
+     - top
+     - 32a8ff5
+     - GDS after the ring node's RTL change (71ae74f), whole sign-off with ``--record`` (SIGNOFF PASS)
+     - +50.5 (sign-off), +40.9 (flow)
+     - 0
+     - +8.6 (sign-off), +9.5 (flow)
+     - 386 (derated capacity only)
+     - 0
+     - 2,206

@@ -156,3 +156,58 @@ placement was kept, since the routed and signed-off layout stands on it; the
 setup estimates at global route are the unrepaired ones, which the extracted
 repair round closes (+46.9 ps). The row ``global_route_overflow`` stays
 pending.
+
+Rebuild after the ring node's RTL change (commits 71ae74f, 32a8ff5)
+-------------------------------------------------------------------
+
+The ring node's stage arrays were each written by two ``always_ff`` blocks,
+which SystemVerilog forbids and the bench's simulator reported; each now has
+one block, with the same behaviour. The new top netlist differs from the old
+one in cell choice only where synthesis ordered its work differently (9,886
+cells against 9,896), so the top was taken to GDS again and signed off with
+``--record``. The tile is unchanged and was signed off again at 71ae74f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 55d16b4
+     - 32a8ff5
+   * - routed cells, area
+     - 16,993, 2,227 um2
+     - 16,981, 2,206 um2
+   * - hold buffers
+     - 1,684
+     - 1,660
+   * - global route overflow (derated)
+     - 480
+     - 386
+   * - setup at SS, flow and sign-off
+     - +46.9, +54.7 ps
+     - +40.9, +50.5 ps
+   * - hold at FF, flow and sign-off
+     - +10.6, +9.6 ps
+     - +9.5, +8.6 ps
+   * - port skew, sign-off
+     - 17 ps
+     - 21 ps
+   * - IR drop, power
+     - 1.06%, 167.8 mW
+     - 1.06%, 167.7 mW
+   * - mutants, all and control
+     - 27 of 30, 16 of 20
+     - 30 of 30, 19 of 20
+   * - flat insertion, SS and FF
+     - 495.8 to 537.3 ps, 309.7 to 345.0 ps
+     - 503.0 to 538.5 ps, 312.6 to 346.1 ps
+   * - flat timing, func SS setup and FF hold
+     - +25.8 ps, +6.6 ps
+     - +25.8 ps, +6.6 ps
+
+The flat timing's worst paths lie inside a tile, so they do not move. The
+earlier column's mutant figures are those of the first whole run recorded for
+55d16b4; the whole run at ccc1f96, on the same RTL and bench, already gave 30
+of 30 and 19 of 20, so the change in that figure is not the RTL change's. The
+one control survivor is still the counter's bit 27, which a short run cannot
+reach.
+
