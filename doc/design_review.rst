@@ -166,7 +166,8 @@ five more cases.
        (``at_mean_arrival``), which puts the registers outside on the same
        window as this block's registers.
      - Sign-off timing of the top with its port budgets at SS and FF (setup
-       +54.7 ps, hold +9.6 ps, port skew 17 ps). Flat insertion script.
+       +50.5 ps, hold +8.6 ps, port skew 21 ps, commit 32a8ff5). Flat
+       insertion script.
    * - R2-3
      - medium
      - A reset of one domain alone clears its toggle, which the other domain
