@@ -48,7 +48,7 @@ that the figure comes from.
 | four-state reset check | no control output unknown | tile and top pass | `make fourstate`, 71ae74f |
 | global route overflow | none | tile 499, top 386 tracks over the derated capacity, none over the physical tracks; detailed routing clean | tile-route 79b0234, top-route 32a8ff5 |
 | hand-off views | GDS, LEF, per-corner Liberty of the tile, constraints | both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode; the LEF and Liberty pins agree with each netlist's ports (534 tile, 1,045 top port bits) | `make handoff` with its view check, 32a8ff5 |
-| continuous integration on a clean clone | passes, aims at 20 minutes | passes in 16 min 27 s | `bash .ci/run`, d326afc |
+| continuous integration on a clean clone | passes, aims at 20 minutes | passes in 17 min 23 s | `bash .ci/run`, 01a3c41 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off 79b0234; `make signoff` ccc1f96 and 71ae74f |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS | top sign-off with `--record`, 32a8ff5 |
 
