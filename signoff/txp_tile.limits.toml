@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# tile outline fixed at RTL freeze: 2:1 at 58% starting utilization,
+# 54.641 x 109.282 um (5,971.3 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 5972

@@ -58,10 +58,10 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# workload run of the top's testbench
+# workload run of the top's testbench: 16 tiles at II = 8 (MULTIPLIERS = 10)
 [[goal]]
 figure = "bench_tracks_per_kcycle"
-min = 1600
+min = 2000
 
 [[goal]]
 figure = "bench_latency_cycles"
@@ -70,3 +70,8 @@ max = 40
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# die outline fixed at RTL freeze: 467.208 x 269.46 um (125,894 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 125900

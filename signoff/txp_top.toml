@@ -216,8 +216,3 @@ sources.VSS = [
   ["M9", 445.5, 243.6], ["M9", 445.5, 246.8], ["M9", 445.5, 250], ["M9", 445.5, 253.2], ["M9", 445.5, 256.4],
   ["M9", 456.3, 243.6], ["M9", 456.3, 246.8], ["M9", 456.3, 250], ["M9", 456.3, 253.2], ["M9", 456.3, 256.4],
 ]
-
-# throughput at the fixed MULTIPLIERS = 10 (II = 8): 16,000 / II
-[[goal]]
-figure = "bench_tracks_per_kcycle"
-min = 2000
