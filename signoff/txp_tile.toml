@@ -19,12 +19,13 @@ sdc = ["constraints/txp_tile_shift.sdc"]
 # inputs 335 ps late and -40 ps early, outputs 325 ps late and -65 ps early
 [[timing.port]]
 name = ["*"]
+modes = ["func"]
 input_ns = [-0.040, 0.335]
 output_ns = [-0.065, 0.325]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# In shift mode the scan ports get 4,000 ps each way for the top's scan wiring
+# In shift mode the scan ports leave 4,000 ps each way to the top's scan wiring
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["shift"]
@@ -34,6 +35,16 @@ input_ns = [-0.040, 4.0]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [-0.065, 4.0]
+
+# The same budgets for the other ports in shift mode. The first entry that matches a port
+# in a mode binds it, so this one stands after the scan ports' own.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.040, 0.335]
+output_ns = [-0.065, 0.325]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
 
 [[inserted]]
 hold = { scan_en = 0 }
