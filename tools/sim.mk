@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIM = poppy sim --threads 2 --build-threads 2 --seed 1
 CHECKS_BUILD = build/checks
 
-.PHONY: fourstate fourstate-bad-input scanflush-tile scanflush-tile-bad-input
+.PHONY: fourstate fourstate-bad-input scanflush-tile scanflush-tile-bad-input scanflush-description-bad-input
 
 # Run a simulation with its output kept in $(1).log, and its exit status in $(1).status
 sim_logged = { ( $(SIM) $(2); echo $$? > $(1).status ) 2>&1 | tee $(1).log; }
@@ -52,39 +52,75 @@ fourstate-bad-input:
 # Scan flush of the stitched tile netlist
 
 SCAN_TILE_NETLIST ?= build/txp_tile/final/txp_tile.v
+SCAN_TILE_DEF ?= build/txp_tile/final/txp_tile.def
 SCAN_BUILD = $(CHECKS_BUILD)/scan
+SCAN_TILE_DESCRIPTION ?= $(SCAN_BUILD)/txp_tile.stil
+SCAN_TILE_CHAINS = --top txp_tile --chains 4 --clocks clk:0-3
 
-# Trace the chains of netlist $(1), then shift through them in folder $(2)
+# Compare scan description $(1) with the chains traced into folder $(2)
+scan_description_check = rm -f $(2)/description.log && \
+  $(PYTHON) tests/scan/check_description.py --description $(1) --order $(2)/scan_order.json \
+    --header $(2)/scan_chains.svh | tee $(2)/description.log && \
+  grep -q "description: PASS" $(2)/description.log
+
+# Trace the chains of netlist $(1), check description $(3) against them, then shift through them in folder $(2)
 scanflush_run = mkdir -p $(2) && \
   rm -f $(2)/flush.log $(2)/flush.status && \
-  $(PYTHON) tests/scan/scan_chains.py --netlist $(1) --top txp_tile --chains 4 --cells $(CELL_MODEL) \
-    --output $(2)/scan_chains.svh | tee $(2)/trace.log && \
+  $(PYTHON) tests/scan/scan_chains.py --netlist $(1) $(SCAN_TILE_CHAINS) --cells $(CELL_MODEL) \
+    --output $(2)/scan_chains.svh --order $(2)/scan_order.json | tee $(2)/trace.log && \
   test -f $(2)/scan_chains.svh && \
+  $(call scan_description_check,$(3),$(2)) && \
   $(call sim_logged,$(2)/flush,-nospecify +incdir+$(2) $(CELL_MODEL) $(1) tests/scan/txp_tile_scanflush_tb.sv --top txp_tile_scanflush_tb) && \
   test "$$(cat $(2)/flush.status)" = 0 && \
   grep -q "scanflush: PASS" $(2)/flush.log
 
-scanflush-tile: $(CELL_MODEL)
-	$(call scanflush_run,$(SCAN_TILE_NETLIST),$(SCAN_BUILD)/tile)
+scanflush-tile: $(CELL_MODEL) $(SCAN_TILE_DESCRIPTION)
+	$(call scanflush_run,$(SCAN_TILE_NETLIST),$(SCAN_BUILD)/tile,$(SCAN_TILE_DESCRIPTION))
 
 # Pass only when the flush fails on a cut chain and on a flop whose scan enable is tied low
-scanflush-tile-bad-input: $(CELL_MODEL)
+scanflush-tile-bad-input: $(CELL_MODEL) $(SCAN_TILE_DESCRIPTION)
 	@mkdir -p $(SCAN_BUILD)/link $(SCAN_BUILD)/enable
 	$(PYTHON) tests/scan/break_chain.py --netlist $(SCAN_TILE_NETLIST) --fault link --output $(SCAN_BUILD)/link/txp_tile.v
-	! ( $(call scanflush_run,$(SCAN_BUILD)/link/txp_tile.v,$(SCAN_BUILD)/link) )
+	! ( $(call scanflush_run,$(SCAN_BUILD)/link/txp_tile.v,$(SCAN_BUILD)/link,$(SCAN_TILE_DESCRIPTION)) )
 	grep -q "scan: FAIL chain .* is tied to a constant" $(SCAN_BUILD)/link/trace.log
 	$(PYTHON) tests/scan/break_chain.py --netlist $(SCAN_TILE_NETLIST) --fault enable --output $(SCAN_BUILD)/enable/txp_tile.v
-	! ( $(call scanflush_run,$(SCAN_BUILD)/enable/txp_tile.v,$(SCAN_BUILD)/enable) )
+	! ( $(call scanflush_run,$(SCAN_BUILD)/enable/txp_tile.v,$(SCAN_BUILD)/enable,$(SCAN_TILE_DESCRIPTION)) )
 	grep -q "scanflush: FAIL" $(SCAN_BUILD)/enable/flush.log
 	@echo "scanflush-tile-bad-input: the cut chain and the tied scan enable were caught"
+
+# Pass only when the tile flush fails on a description with a chain one cell
+# short and on one with two cells of a chain swapped, and when the description
+# is refused for a routed DEF whose scan_in[1] net reaches no cell
+scanflush-description-bad-input: $(CELL_MODEL) $(SCAN_TILE_DESCRIPTION)
+	@mkdir -p $(SCAN_BUILD)/short $(SCAN_BUILD)/swap $(SCAN_BUILD)/cut_net
+	$(PYTHON) tests/scan/break_description.py --description $(SCAN_TILE_DESCRIPTION) --fault short --chain 2 \
+	  --output $(SCAN_BUILD)/short/txp_tile.stil
+	! ( $(call scanflush_run,$(SCAN_TILE_NETLIST),$(SCAN_BUILD)/short,$(SCAN_BUILD)/short/txp_tile.stil) )
+	grep -q "description: FAIL chain2: ScanLength [0-9]*, the flush traced [0-9]* flip-flops" $(SCAN_BUILD)/short/description.log
+	grep -q "description: FAIL, 1 of 4 chains" $(SCAN_BUILD)/short/description.log
+	$(PYTHON) tests/scan/break_description.py --description $(SCAN_TILE_DESCRIPTION) --fault swap --chain 2 \
+	  --output $(SCAN_BUILD)/swap/txp_tile.stil
+	! ( $(call scanflush_run,$(SCAN_TILE_NETLIST),$(SCAN_BUILD)/swap,$(SCAN_BUILD)/swap/txp_tile.stil) )
+	grep -q "description: FAIL chain2: 2 cells out of order" $(SCAN_BUILD)/swap/description.log
+	grep -q "description: FAIL, 1 of 4 chains" $(SCAN_BUILD)/swap/description.log
+	sed -E 's/^( *- scan_in\[1\] \( PIN scan_in\[1\] \)) [^+]*\+/\1 +/' $(SCAN_TILE_DEF) > $(SCAN_BUILD)/cut_net/txp_tile.def
+	! $(SCAN_DESCRIBE) --netlist $(SCAN_TILE_NETLIST) --def $(SCAN_BUILD)/cut_net/txp_tile.def $(SCAN_TILE_CHAINS) \
+	  --output $(SCAN_BUILD)/cut_net/txp_tile.stil > $(SCAN_BUILD)/cut_net/describe.log
+	grep "scan_description: FAIL" $(SCAN_BUILD)/cut_net/describe.log
+	grep -q "scan_description: FAIL chain 1: PIN scan_in\[1\] and .* are not on one net" $(SCAN_BUILD)/cut_net/describe.log
+	test ! -e $(SCAN_BUILD)/cut_net/txp_tile.stil
+	@echo "scanflush-description-bad-input: the chain one cell short, the swapped cells and the cut net were caught"
 
 # Scan flush of the stitched top netlist, with all sixteen tiles at gate level
 # Tile c is the c-th tile instance in name order, so g_row[r].g_tile[i] is tile 8r + i.
 
 SCAN_TOP_NETLIST ?= build/txp_top/final/txp_top.v
+SCAN_TOP_DEF ?= build/txp_top/final/txp_top.def
 SCAN_TOP_BUILD = $(SCAN_BUILD)/top
 SCAN_TOP_BAD = $(SCAN_BUILD)/top_bad
-SCAN_TOP_RULES = --top txp_top --chains 20 --clocks clk:0-18 ring_clk:19 --first-stage first_stage --macro-order
+SCAN_TOP_DESCRIPTION ?= $(SCAN_BUILD)/txp_top.stil
+SCAN_TOP_CHAINS = --top txp_top --chains 20 --clocks clk:0-18 ring_clk:19
+SCAN_TOP_RULES = $(SCAN_TOP_CHAINS) --first-stage first_stage --macro-order
 
 .PHONY: scanflush-top scanflush-top-bad-input
 
@@ -97,7 +133,7 @@ scanflush_top_copy = mkdir -p $(1) && rm -f $(1)/*.log $(1)/*.status $(1)/scan_c
 # Trace the chains of top netlist $(1) and the tile netlist in $(2) into folder $(3)
 scanflush_top_trace = mkdir -p $(3) && rm -f $(3)/scan_chains.svh && \
   $(PYTHON) tests/scan/scan_chains.py --netlist $(1) $(2)/txp_tile.v $(SCAN_TOP_RULES) --cells $(CELL_MODEL) \
-    --output $(3)/scan_chains.svh | tee $(3)/trace.log && \
+    --output $(3)/scan_chains.svh --order $(3)/scan_order.json | tee $(3)/trace.log && \
   test -f $(3)/scan_chains.svh
 
 # Shift through top netlist $(1) and the tile netlist in $(2), along the chains traced in $(2), with log $(3).log
@@ -107,13 +143,14 @@ scanflush_top_flush = rm -f $(3).log $(3).status && \
   test "$$(cat $(3).status)" = 0 && \
   grep -q "scanflush: PASS" $(3).log
 
-scanflush-top: $(CELL_MODEL)
+scanflush-top: $(CELL_MODEL) $(SCAN_TOP_DESCRIPTION)
 	@if $(call scanflush_top_copy,$(SCAN_TOP_BUILD)) && \
 	  $(call scanflush_top_trace,$(SCAN_TOP_BUILD)/txp_top.v,$(SCAN_TOP_BUILD),$(SCAN_TOP_BUILD)) && \
+	  $(call scan_description_check,$(SCAN_TOP_DESCRIPTION),$(SCAN_TOP_BUILD)) && \
 	  $(call scanflush_top_flush,$(SCAN_TOP_BUILD)/txp_top.v,$(SCAN_TOP_BUILD),$(SCAN_TOP_BUILD)/flush); then \
-	  echo "scanflush-top: PASS, 20 chains traced and flushed"; \
+	  echo "scanflush-top: PASS, 20 chains traced, described and flushed"; \
 	else \
-	  echo "scanflush-top: FAIL, see $(SCAN_TOP_BUILD)/trace.log and $(SCAN_TOP_BUILD)/flush.log"; exit 1; \
+	  echo "scanflush-top: FAIL, see $(SCAN_TOP_BUILD)/trace.log, description.log and flush.log"; exit 1; \
 	fi
 
 # Break the copied top into folder $(1) with break_chain.py options $(2), and require the trace to fail
@@ -151,6 +188,22 @@ scanflush-top-bad-input: $(CELL_MODEL)
 	grep -q "scan: FAIL chain .* ends on the synchronizer first stage" $(SCAN_TOP_BAD)/first_stage/trace.log
 	@echo "scanflush-top-bad-input: PASS, the cut links in the top and in tile 13, the mixed clocks and the first stage at a chain end were caught"
 
+# Scan chain descriptions of the routed levels, for the test tools
+
+SCAN_DESCRIPTIONS = $(SCAN_BUILD)/txp_tile.stil $(SCAN_BUILD)/txp_top.stil
+SCAN_DESCRIBE = $(PYTHON) scripts/scan_description.py --cells $(CELL_MODEL)
+
+$(SCAN_BUILD)/txp_tile.stil: $(SCAN_TILE_NETLIST) $(SCAN_TILE_DEF) scripts/scan_description.py \
+  tests/scan/scan_chains.py $(CELL_MODEL)
+	@mkdir -p $(@D)
+	$(SCAN_DESCRIBE) --netlist $(SCAN_TILE_NETLIST) --def $(SCAN_TILE_DEF) $(SCAN_TILE_CHAINS) --output $@
+
+$(SCAN_BUILD)/txp_top.stil: $(SCAN_TOP_NETLIST) $(SCAN_TOP_DEF) $(SCAN_TILE_NETLIST) $(SCAN_TILE_DEF) \
+  scripts/scan_description.py tests/scan/scan_chains.py $(CELL_MODEL)
+	@mkdir -p $(@D)
+	$(SCAN_DESCRIBE) --netlist $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) --def $(SCAN_TOP_DEF) $(SCAN_TILE_DEF) \
+	  $(SCAN_TOP_CHAINS) --output $@
+
 # Both benches at 6, 8 and 10 multipliers
 # Every run of each bench, as the design files list them. The simulator's exit
 # status does not follow BENCH FAIL, so each log must end in BENCH PASS.
@@ -178,3 +231,14 @@ bench-multipliers:
 	done; \
 	echo "bench: $$((6 - failed)) passed, $$failed failed"; \
 	test $$failed = 0
+
+# Counter boundary bench, on the RTL only, since it preloads the counters by a hierarchical force
+.PHONY: bench-counters
+
+bench-counters:
+	@mkdir -p $(BENCH_BUILD)
+	$(SIM) -f tb/txp_top_tb.f tb/txp_top_counter_tb.sv --top txp_top_counter_tb +seed=1 +period_ns=0.943 \
+	  > $(BENCH_BUILD)/txp_top_counters.log 2>&1; true
+	@if [ "$$(tail -n 1 $(BENCH_BUILD)/txp_top_counters.log)" = "BENCH PASS" ]; then \
+	  echo "bench: counter boundaries pass"; else tail -5 $(BENCH_BUILD)/txp_top_counters.log; \
+	  echo "bench: counter boundaries FAIL"; exit 1; fi
