@@ -29,7 +29,7 @@ model:
 vectors:
 	$(PYTHON) model/gen_vectors.py --check
 
-test: model vectors bench-multipliers fourstate
+test: model vectors bench-multipliers bench-counters fourstate
 
 # Sign-off checks that need only the sources; coverage since the RTL freeze
 signoff-ci:
@@ -51,15 +51,17 @@ slvt-check: tile-place top-place
 	$(PYTHON) scripts/slvt_share.py build/txp_tile/place/txp_tile.def
 	$(PYTHON) scripts/slvt_share.py build/txp_top/place/txp_top.def
 
-# The scan flush reads the tile's final netlist
-scanflush-tile scanflush-tile-bad-input: tile-final
+# The scan flush and the tile's scan description read the tile's final netlist
+scanflush-tile scanflush-tile-bad-input scanflush-description-bad-input: tile-final
+$(SCAN_BUILD)/txp_tile.stil: | tile-final
 
 # Each of the project's own checks fails on a bad input
 check-tests: tile-place top-place tile-final
 	sh tests/floorplan/bad_floorplan.sh tile build/txp_tile/place/txp_tile.def
 	sh tests/floorplan/bad_floorplan.sh top build/txp_top/place/txp_top.def
 	sh tests/slvt/bad_share.sh build/txp_tile/place/txp_tile.def
-	$(MAKE) --no-print-directory fourstate-bad-input tile-slice-test scanflush-tile-bad-input
+	$(MAKE) --no-print-directory fourstate-bad-input tile-slice-test scanflush-tile-bad-input \
+	  scanflush-description-bad-input
 
 ci: test signoff-ci tile-ci tile-equiv early floorplan-check slvt-check scanflush-tile check-tests
 
@@ -73,19 +75,23 @@ signoff-top: signoff-tile top-final
 signoff: signoff-top scanflush-tile scanflush-top top-flat top-insertion handoff
 
 # Hand-off views of both levels for chip integration: GDS, LEF, Liberty at SS, TT
-# and FF, netlist, SPEF and the SDC of each mode, with their checksums
+# and FF, netlist, SPEF, the SDC of each mode and the scan chains in STIL, with
+# their checksums. The scan descriptions are made once both levels are final.
 HANDOFF := build/handoff
 .PHONY: handoff
 handoff: tile-final top-final top-views handoff-sdc
+	$(MAKE) --no-print-directory $(SCAN_DESCRIPTIONS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/txp_tile $(HANDOFF)/txp_top
 	cp $(TILE_FINAL)/txp_tile.gds $(TILE_FINAL)/txp_tile.v $(HANDOFF)/txp_tile/
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/txp_tile/txp_tile.spef
 	cp $(addprefix build/txp_tile/views/,txp_tile.lef txp_tile_ss.lib txp_tile_tt.lib txp_tile_ff.lib) $(HANDOFF)/txp_tile/
 	cp $(HANDOFF_SDC_DIR)/txp_tile_func.sdc $(HANDOFF_SDC_DIR)/txp_tile_shift.sdc $(HANDOFF)/txp_tile/
+	cp $(SCAN_BUILD)/txp_tile.stil $(HANDOFF)/txp_tile/
 	cp $(TOP_FINAL)/txp_top.gds $(TOP_FINAL)/txp_top.v $(TOP_FINAL)/txp_top.spef $(HANDOFF)/txp_top/
 	cp $(addprefix $(TOP_VIEW_DIR)/,txp_top.lef txp_top_ss.lib txp_top_tt.lib txp_top_ff.lib) $(HANDOFF)/txp_top/
 	cp $(HANDOFF_SDC_DIR)/txp_top_func.sdc $(HANDOFF_SDC_DIR)/txp_top_shift.sdc $(HANDOFF)/txp_top/
+	cp $(SCAN_BUILD)/txp_top.stil $(HANDOFF)/txp_top/
 	cd $(HANDOFF) && sha256sum txp_tile/* txp_top/* > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
 	$(MAKE) --no-print-directory views-check

@@ -2,6 +2,7 @@
 # Scan chain trace
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -188,13 +189,20 @@ def cell_outputs(model_files):
 
 
 class Chain:
-    """A traced chain: its flops from scan input to scan output and the clocks at the block's ports."""
+    """A traced chain: its flops from scan input to scan output and the clocks at the block's ports.
 
-    def __init__(self, flops, inverts, clocks, parts):
+    path lists every element from scan input to scan output, macros' insides included, as
+    (kind, name, master) with kind port, pin (of a macro), buffer, inverter or flop. steps lists
+    this block's own elements as (input terminal, output terminal), each (instance or PIN, pin).
+    """
+
+    def __init__(self, flops, inverts, clocks, parts, path=(), steps=()):
         self.flops = flops
         self.inverts = inverts
         self.clocks = clocks
         self.parts = parts
+        self.path = list(path)
+        self.steps = list(steps)
 
 
 class Block:
@@ -271,6 +279,8 @@ class Block:
         inversions = 0
         clocks = set()
         parts = []
+        path = [("port", net, None)]
+        steps = [(("PIN", net), None)]
         seen = set()
         while True:
             if net is None:
@@ -282,6 +292,8 @@ class Block:
             if start:
                 if int(start.group(1)) != chain:
                     raise NetlistError(f"chain {chain} starts at {net}")
+                path.append(("port", net, None))
+                steps.append((None, ("PIN", net)))
                 break
             driver = self.drivers.get(net)
             if driver is None:
@@ -303,23 +315,36 @@ class Block:
                     port_clock, port_inverted = self.clock_of(pins.get(port), f"{instance} pin {port}")
                     clocks.add((port_clock, inverted != port_inverted))
                 parts.append((instance, int(inner.group(1))))
-                net = pins.get(f"scan_in[{inner.group(1)}]")
+                inner_in = f"scan_in[{inner.group(1)}]"
+                path.append(("pin", f"{instance}/{pin}", master))
+                path.extend((kind, f"{instance}/{name}", cell) for kind, name, cell in reversed(part.path[1:-1]))
+                path.append(("pin", f"{instance}/{inner_in}", master))
+                steps.append(((instance, inner_in), (instance, pin)))
+                net = pins.get(inner_in)
             elif SCAN_FLOP.match(master) and pin == "QN":
                 flops.append(instance)
                 if self.clocked:
                     clocks.add(self.clock_of(pins.get("CLK"), instance))
                 inversions += 1
+                path.append(("flop", instance, master))
+                steps.append(((instance, "SI"), (instance, "QN")))
                 net = pins.get("SI")
             elif BUFFER.match(master) and pin == "Y":
+                path.append(("buffer", instance, master))
+                steps.append(((instance, "A"), (instance, "Y")))
                 net = pins.get("A")
             elif INVERTER.match(master) and pin == "Y":
                 inversions += 1
+                path.append(("inverter", instance, master))
+                steps.append(((instance, "A"), (instance, "Y")))
                 net = pins.get("A")
             else:
                 raise NetlistError(f"chain {chain} passes through {master} {instance} pin {pin}")
         flops.reverse()
         parts.reverse()
-        return Chain(flops, inversions % 2 == 1, clocks, parts)
+        path.reverse()
+        steps.reverse()
+        return Chain(flops, inversions % 2 == 1, clocks, parts, path, steps)
 
     def chain(self, index):
         """The chain, traced once, or None where it is broken."""
@@ -381,6 +406,24 @@ def clock_name(clock):
     return f"{port} inverted" if inverted else port
 
 
+def cell_inversions(path):
+    """Return, for each flop of a chain's path, whether its data is inverted from the flop before it.
+
+    The first flop is compared with the scan input. Every scan flop drives the chain from QN, and
+    the last entry is the inversion from the last flop to the scan output.
+    """
+    marks = []
+    inverted = False
+    for kind, _, _ in path:
+        if kind == "inverter":
+            inverted = not inverted
+        elif kind == "flop":
+            marks.append(inverted)
+            inverted = True
+    marks.append(inverted)
+    return marks
+
+
 def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
@@ -435,6 +478,62 @@ def write_header(path, chains):
     )
 
 
+def write_order(path, top, chains):
+    """Write the traced order of every chain, with a ! before each flop whose data is inverted."""
+    entries = []
+    for index, chain in enumerate(chains):
+        marks = cell_inversions(chain.path)
+        clocks = sorted(clock_name(clock) for clock in chain.clocks)
+        entries.append({
+            "chain": index,
+            "scan_in": f"scan_in[{index}]",
+            "scan_out": f"scan_out[{index}]",
+            "clock": clocks[0] if len(clocks) == 1 else None,
+            "length": len(chain.flops),
+            "inverts": chain.inverts,
+            "cells": [("!" if mark else "") + flop for flop, mark in zip(chain.flops, marks)],
+        })
+    path.write_text(json.dumps({"design": top, "chains": entries}, indent=1) + "\n")
+
+
+def read_design(netlists, top_name, cell_files, chain_count, clocked):
+    """Read the netlists, check the scan ports and trace the chains of the macros placed in the top.
+
+    Return the top's Block, not yet traced, and the number of faults in the macros' chains.
+    """
+    modules = {}
+    for netlist in netlists:
+        print(f"scan: reading {netlist}")
+        for name, module in parse_modules(Path(netlist).read_text()).items():
+            modules.setdefault(name, module)
+    if top_name not in modules:
+        raise NetlistError(f"module {top_name} not found")
+    top = modules[top_name]
+    outputs = cell_outputs(cell_files)
+    print(f"scan: {len(top.instances)} instances, {len(top.assigns)} assigns in {top_name}")
+
+    placed = sorted({master for master, _, _ in top.instances if master in modules})
+    for module in [top] + [modules[name] for name in placed]:
+        for name in ("scan_en", "scan_in", "scan_out"):
+            if name not in module.ports:
+                raise NetlistError(f"{module.name}: port {name} is missing")
+        if module.ports["scan_in"][1] != module.ports["scan_out"][1]:
+            raise NetlistError(f"{module.name}: scan_in and scan_out differ in width")
+    for name in ("scan_in", "scan_out"):
+        if top.ports[name][1] != chain_count:
+            raise NetlistError(f"port {name} has {top.ports[name][1]} bits, expected {chain_count}")
+
+    # trace the macros first, each in its own netlist
+    macros = {}
+    failures = 0
+    for name in placed:
+        macros[name] = Block(modules[name], outputs, {}, clocked)
+        print(f"scan: {name}: {len(modules[name].instances)} instances, "
+              f"{sum(1 for master, _, _ in top.instances if master == name)} placed in {top_name}")
+        failures += macros[name].check(f"{name} ", modules[name].ports["scan_in"][1])
+    return Block(top, outputs, macros, clocked), failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a stitched netlist")
     parser.add_argument("--netlist", required=True, nargs="+",
@@ -443,6 +542,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--cells", nargs="+", required=True, help="cell model files")
     parser.add_argument("--output", required=True, help="SystemVerilog include to write")
+    parser.add_argument("--order", help="JSON file to write with every chain's flops in order")
     parser.add_argument("--clocks", nargs="+", metavar="PORT:CHAINS",
                         help="the clock port of each chain, such as clk:0-18 ring_clk:19. A chain on "
                              "another clock, on an inverted clock or on two clocks fails")
@@ -455,40 +555,13 @@ def main():
 
     output = Path(arguments.output)
     output.unlink(missing_ok=True)
+    order = Path(arguments.order) if arguments.order else None
+    if order:
+        order.unlink(missing_ok=True)
 
     try:
-        modules = {}
-        for netlist in arguments.netlist:
-            print(f"scan: reading {netlist}")
-            for name, module in parse_modules(Path(netlist).read_text()).items():
-                modules.setdefault(name, module)
-        if arguments.top not in modules:
-            raise NetlistError(f"module {arguments.top} not found")
-        top = modules[arguments.top]
-        outputs = cell_outputs(arguments.cells)
-        print(f"scan: {len(top.instances)} instances, {len(top.assigns)} assigns in {arguments.top}")
-
-        placed = sorted({master for master, _, _ in top.instances if master in modules})
-        for module in [top] + [modules[name] for name in placed]:
-            for name in ("scan_en", "scan_in", "scan_out"):
-                if name not in module.ports:
-                    raise NetlistError(f"{module.name}: port {name} is missing")
-            if module.ports["scan_in"][1] != module.ports["scan_out"][1]:
-                raise NetlistError(f"{module.name}: scan_in and scan_out differ in width")
-        for name in ("scan_in", "scan_out"):
-            if top.ports[name][1] != arguments.chains:
-                raise NetlistError(f"port {name} has {top.ports[name][1]} bits, expected {arguments.chains}")
-
-        # trace the macros first, each in its own netlist
-        clocked = bool(arguments.clocks)
-        macros = {}
-        failures = 0
-        for name in placed:
-            macros[name] = Block(modules[name], outputs, {}, clocked)
-            print(f"scan: {name}: {len(modules[name].instances)} instances, "
-                  f"{sum(1 for master, _, _ in top.instances if master == name)} placed in {arguments.top}")
-            failures += macros[name].check(f"{name} ", modules[name].ports["scan_in"][1])
-        block = Block(top, outputs, macros, clocked)
+        block, failures = read_design(arguments.netlist, arguments.top, arguments.cells, arguments.chains,
+                                      bool(arguments.clocks))
     except (OSError, NetlistError, IndexError, ValueError) as error:
         print(f"scan: FAIL {error}")
         return 1
@@ -499,7 +572,11 @@ def main():
         print(f"scan: {failures} chain faults")
         return 1
 
-    write_header(output, [block.chains[chain] for chain in range(arguments.chains)])
+    chains = [block.chains[chain] for chain in range(arguments.chains)]
+    if order:
+        write_order(order, arguments.top, chains)
+        print(f"scan: wrote {order}")
+    write_header(output, chains)
     print(f"scan: wrote {output}")
     return 0
 
