@@ -11,7 +11,7 @@ include tools/flow.mk
 include tools/top.mk
 include tools/sim.mk
 
-.PHONY: help model vectors test ci signoff-ci early floorplan-check slvt-check check-tests \
+.PHONY: help model vectors test ci signoff-ci early floorplan-check slvt-check slvt-final check-tests \
   signoff signoff-tile signoff-top
 
 help:
@@ -65,14 +65,21 @@ check-tests: tile-place top-place tile-final
 
 ci: test signoff-ci tile-ci tile-equiv early floorplan-check slvt-check scanflush-tile check-tests
 
-# Full rebuild and sign-off of both levels, the tile first
+# Full rebuild and sign-off of both levels, the tile first.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff-tile: tile-final
-	signoff run signoff/txp_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/txp_tile
+	signoff run signoff/txp_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/txp_tile $(SIGNOFF_ARGS)
 
 signoff-top: signoff-tile top-final
-	signoff run signoff/txp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/txp_top
+	signoff run signoff/txp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/txp_top $(SIGNOFF_ARGS)
 
-signoff: signoff-top scanflush-tile scanflush-top top-flat top-insertion handoff
+# SLVT share of the routed levels
+slvt-final: tile-final top-final
+	$(PYTHON) scripts/slvt_share.py build/txp_tile/final/txp_tile.def
+	$(PYTHON) scripts/slvt_share.py build/txp_top/final/txp_top.def
+
+signoff: signoff-top scanflush-tile scanflush-top top-flat top-insertion floorplan-check slvt-check slvt-final handoff
 
 # Hand-off views of both levels for chip integration: GDS, LEF, Liberty at SS, TT
 # and FF, netlist, SPEF, the SDC of each mode and the scan chains in STIL, with
