@@ -353,14 +353,77 @@ The specification allows 2 % static drop on each supply. The tile takes 0.5 %
 from its M5 straps to its cells, and the top takes 1.5 % from its M9 pins to
 the tiles' M5 straps and the spine rails.
 
-The top is fed from the chip's supply bumps. Sign-off takes them as 16 um
-pads on a 50 um grid for each rail, the VSS grid offset by half a pitch, and
-feeds each supply at five points along every M9 strap of its own net that a
-pad covers. With the workload's power of both levels, about 168 mW of which
-the sixteen tiles draw 162 mW, the top's static drop is 1.0 % on VDD and
-1.06 % on VSS. A feed of one point at each bump's centre reads about 1.7 %,
-so the drop depends on the pads' size, and the bump map of the chip must be
-checked against these points.
+Supply model
+~~~~~~~~~~~~
+
+The top's supply pins are its M9 straps, 1.6 um wide, which run the whole
+height of the die. VSS straps are centred at x = 2.7 + 10.8k um from the west
+edge and VDD straps at x = 8.1 + 10.8k um. The M8 straps cross them with the
+same width and pitch (VSS at y = 2.7 + 10.8k um, VDD at y = 8.1 + 10.8k um),
+and every crossing of one net has M8 to M9 vias. The chip connects its supply
+to these M9 straps from above. The block's abstract view also shows the
+supply shapes of M1, M2, M6 and M8 as pin shapes, but the grid is built with
+its pins on M9, and sign-off feeds it there alone.
+
+The chip's bump map is not known at this level, so sign-off feeds the top at
+points that model it:
+
+* one 16 um bump of each rail in every 50 um, VDD bumps centred at
+  (25 + 50i, 25 + 50j) um and VSS bumps offset by half a pitch in both
+  directions, at (50 + 50i, 50 + 50j) um, so 45 bumps of each rail fall on
+  the 467.2 x 269.5 um die
+* a bump covers one or two M9 straps of its own net, 14 straps under each row
+  of bumps
+* each covered strap is fed at five points 3.2 um apart, within 6.4 um of the
+  bump's centre, 350 points for each rail
+
+A bump lands on the strap across its whole width, so the current enters along
+about 13 um of strap. One point at the bump's centre puts all of that current
+into one node and adds a spreading drop in M9 that the bump does not have,
+while the five points stay inside the pad.
+
+The drop is taken at the workload's power of both levels, 167.7 mW at the TT
+corner in the ``func`` mode, of which the sixteen tiles draw 161.9 mW, on a
+0.7 V supply. The tile's figure is its own sign-off, fed over its M5 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop
+     - VDD
+     - VSS
+   * - top, five points on each covered strap (350 a rail)
+     - 1.01 % (7.1 mV)
+     - 1.06 % (7.4 mV)
+   * - top, the centre point alone (70 a rail)
+     - 1.70 % (11.9 mV)
+     - 1.56 % (11.0 mV)
+   * - tile
+     - 0.22 % (1.5 mV)
+     - 0.19 % (1.4 mV)
+   * - top and tile, five points
+     - 1.23 %
+     - 1.25 %
+   * - top and tile, centre point alone
+     - 1.92 %
+     - 1.76 %
+
+The sums add the worst point of each level, which need not lie in the same
+place, so they bound the drop from above. With the five-point feed both rails
+stay within the top's 1.5 % and the 2 % in all. With a single point under each
+strap the top exceeds its own 1.5 % on both rails, although the sum still
+stays within 2 %. The figure therefore depends on how the bumps meet the
+straps, and you must check the chip's bump map against these points before
+you rely on it.
+
+The five-point figures come from the whole sign-off run of the top at commit
+32a8ff5, and the tile's from its own run on the same tile layout. The
+centre-point figures come from a run of the ``ir`` check alone on the same
+layout, at commit cfe0acf, with a copy of the top's sign-off configuration
+whose sources keep only the middle one of each five points (its ``include``
+given as the absolute path of the limits file)::
+
+  signoff run txp_top_onepoint.toml --only ir --out ir_one
 
 The spine takes the tiles' own LVT tap cell, so that the wells of both levels
 are tied by one kind of tap in the merged layout.
