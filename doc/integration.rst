@@ -9,55 +9,74 @@ and runs its core at 943 ps. These notes tell you what you receive and what
 the block needs from the chip around it. The ports, registers and protocols are
 in the Mulhouse-TXP interface document.
 
+Every figure below names the commit of the run that measured it. The top was
+last rebuilt and signed off at commit 32a8ff5, on the tile that was signed off
+at 79b0234 and again, unchanged, at 71ae74f.
+
 Views
 -----
 
-The project's Makefile builds every view from a clean checkout (``make
-handoff`` collects them in ``build/handoff`` with their SHA-256 checksums), and
-the project's README states what was run to make them.
+``make handoff`` builds both levels from a clean checkout where they are
+missing and collects their views in ``build/handoff``, in one folder for each
+level. ``build/handoff/SHA256SUMS`` holds the SHA-256 checksum of every file.
+The hand-off of commit 32a8ff5 passed the view check, in which the pins of
+every LEF and Liberty view agree with the ports of that level's netlist (534
+port bits on the tile and 1,045 on the top).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Tile
-     - Top
-   * - GDS
-     - yes
-     - yes, with the sixteen tiles merged in
-   * - LEF abstract
-     - yes
-     - yes
-   * - Liberty
-     - SS, TT and FF corners, ``func`` mode
-     - SS, TT and FF corners, ``func`` mode
+     - ``txp_tile/``
+     - ``txp_top/``
+   * - layout (GDS)
+     - ``txp_tile.gds``
+     - ``txp_top.gds``, with the sixteen tiles merged in
+   * - abstract (LEF)
+     - ``txp_tile.lef``
+     - ``txp_top.lef``
+   * - timing models (Liberty), ``func`` mode
+     - ``txp_tile_ss.lib``, ``txp_tile_tt.lib``, ``txp_tile_ff.lib``
+     - ``txp_top_ss.lib``, ``txp_top_tt.lib``, ``txp_top_ff.lib``
    * - netlist, scan inserted
-     - yes
-     - yes
-   * - SPEF
-     - yes
-     - yes
-   * - SDC
-     - ``func`` and ``shift`` modes
-     - ``func`` and ``shift`` modes
+     - ``txp_tile.v``
+     - ``txp_top.v``, each tile an instance of ``txp_tile``
+   * - parasitics (SPEF)
+     - ``txp_tile.spef``
+     - ``txp_top.spef``, the top's own nets
+   * - constraints (SDC)
+     - ``txp_tile_func.sdc``, ``txp_tile_shift.sdc``
+     - ``txp_top_func.sdc``, ``txp_top_shift.sdc``
+   * - scan chain description (STIL)
+     - ``txp_tile.stil``
+     - ``txp_top.stil``
+
+The top's netlist and parasitics stop at the tile instances. To time the block
+flat, read the tile's netlist and parasitics under each of the sixteen
+instances. The flat insertion and timing figures in these notes were measured
+that way.
 
 Each Liberty view is written from the routed level with its extracted
 parasitics, one corner to a session, from the ``func`` constraints without
-their driving cells; the top's views take the tile's view of the same corner.
-The timing models leave out exceptions that name ``-to`` or ``-through``
-points, so the top's model holds ``scan_out`` to the core period in the
-``func`` mode, which the SDC does not: it is tighter there, never looser.
-Every clock arc includes the block's own clock insertion. At the SS corner a
-track input must therefore be held until about 370 ps after the capturing edge
-at the ``clk`` port, and may settle as late as about 220 ps after that edge
-(setup -220 ps, hold +368 ps on ``trk0_data[0]``); a launching register whose
-own clock arrives in the block's register window (below) meets both.
+their driving cells. The top's views take the tile's view of the same corner.
+Every clock arc includes the block's own clock insertion. In the top's SS view
+of commit 32a8ff5, for example, ``trk0_data[0]`` has a setup of about -220 ps
+and a hold of about +370 ps against the edge at the ``clk`` port, so a track
+input may settle as late as 220 ps after the capturing edge and must be held
+until 370 ps after it. A launching register whose own clock arrives in the
+block's register window (see Clocks) meets both.
 
-The hand-off SDC files are the project's mode constraints read on the routed
-level and written out again: the port budgets then name their reference
-register directly and need no helper procedure.
-The SS corner is 0.63 V and 100 C. Both levels carry 5% on-chip variation
-derates, 28 ps of setup uncertainty and 8 ps of hold uncertainty in every mode.
+The SDC files are the project's mode constraints, read on the routed level and
+written out again, so their port budgets name the reference register directly
+and need no helper procedure. The corners are SS (0.63 V, 100 C), TT (0.7 V,
+25 C) and FF (0.77 V, 0 C). Both levels carry 5% on-chip variation derates,
+28 ps of setup uncertainty and 8 ps of hold uncertainty in every mode.
+
+The scan chain description files give the STIL scan structures of each level,
+written from its routed netlist and layout. For every chain they list the
+length, the scan input and output, the shift clock, the inversion and the
+cells in shift order. The hand-off of commit 32a8ff5 was collected before
+these two files were added, so its checksum list does not name them.
 
 Clocks
 ------
@@ -82,15 +101,82 @@ Clocks
      - ring node and the ring side of the bridge
 
 The two clocks are asynchronous to each other. You need no phase relation
-between them, and the block keeps every crossing inside.
+between them, and the block keeps every crossing inside its ring bridge.
 
-The core clock enters at the west end of the spine. Its tree puts every
-register of the tiles and of the top 490 to 580 ps after the edge at the
-``clk`` port, at the SS corner. The specification's limits are 590 ps of
-insertion delay and 100 ps of spread. The track finder and correlator
-partitions beside the block share the core clock, so balance their boundary
-registers onto the same window. The tree is described in the floorplan
-document.
+How the core clock tree is built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock enters on the west edge at the middle of the spine. A trunk of
+two inverters carries it along the spine to the centre, and an H-tree of
+inverters splits it three times into one tap for each of the eight tile
+columns, every tap at the same distance from the centre. Each tap drives the
+``clk`` pins of the column's north and south tile directly, and the roots of
+the register branches near it. A tree of buffers was grown below each branch
+root, and each root was then delayed by a chain of buffers until the mean
+arrival of its registers met the tile registers' arrival, which is the tile
+pins' arrival plus the tile's own insertion (225.2 ps at SS). A delay just after
+the ``clk`` port sets the tile pins in their window and costs no skew.
+
+The registers that capture the track inputs have branches of their own and are
+clocked early. Their input budgets leave no early margin, and the 5% derate on
+the long insertion would otherwise ask for about 55 ps of hold at FF. The tree
+aims them up to 45 ps early at SS, but no nearer than 45 ps to the start of
+the register window on its estimated wires. Once routed they arrive about
+21 ps before the mean (sign-off's port skew at commit 32a8ff5, against a limit
+of 47 ps).
+
+Each tile builds its own tree from its ``clk`` pin, of SLVT buffers, with its
+skew held to 20 ps and the slew at the registers to 40 ps. One buffer on the
+tile's root then puts every tile register 200 to 240 ps behind the pin at SS.
+
+The tree was built to these windows, from the ``clk`` port at SS. The tile
+pins must arrive at 280 to 320 ps, the tile registers 200 to 240 ps after
+their pin, and every register of both levels at 490 to 580 ps. The
+specification allows at most 590 ps of insertion and 100 ps of spread, at SS
+and at FF.
+
+.. list-table:: Insertion from the ``clk`` port, measured flat on the final netlists and parasitics of both levels (commit 32a8ff5)
+   :header-rows: 1
+
+   * - Clock pins
+     - SS
+     - FF
+   * - tile ``clk`` pins
+     - 300.8 to 302.9 ps
+     - 199.2 to 200.9 ps
+   * - tile registers, behind their tile pin
+     - 215.8 to 236.1 ps
+     - 130.6 to 145.5 ps
+   * - top registers
+     - 503.0 to 534.6 ps, mean 523.8 ps
+     - 312.6 to 336.4 ps, mean 325.8 ps
+   * - tile registers
+     - 516.7 to 538.5 ps, mean 526.8 ps
+     - 329.9 to 346.1 ps, mean 336.7 ps
+   * - every register
+     - 503.0 to 538.5 ps, mean 526.7 ps, spread 35.6 ps
+     - 312.6 to 346.1 ps, mean 336.3 ps, spread 33.5 ps
+
+Balancing the neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean arrival of the core clock at the block's
+registers. Sign-off puts that mean 534 ps after the edge at the ``clk`` port at
+SS, 408 ps at TT and 337 ps at FF (commit 32a8ff5), and the block's port
+registers lie within 21 ps, 16 ps and 13 ps of it. The budgets assume that the
+registers on the other side of each port are clocked at the same mean arrival.
+Clock the registers of the track finder and the correlator that drive or take
+these ports within the block's register window, 490 to 580 ps after the edge at
+the ``clk`` port at SS, and as near the mean as you can at every corner. Where
+a neighbour's registers are clocked earlier or later, move the difference
+between the two mean arrivals into that neighbour's own budget.
+
+The ring clock has a tree of its own, built from its port on the north edge.
+Its registers see the edge 185 ps after the ``ring_clk`` port at SS, 130 ps at
+TT and 101 ps at FF (means, sign-off at commit 32a8ff5), and the ring port
+registers lie within 1.1 ps of that mean. The ring budgets count from it. They
+are 8 ns long, so the neighbouring ring nodes need only move any difference in
+mean arrival into their own budget.
 
 Resets
 ------
@@ -103,18 +189,48 @@ Keep both clocks running while their resets are asserted, and hold each reset
 low for at least four cycles of its own clock. Either reset can be asserted
 alone. What each one does is in the interface document, section Resets.
 
+The top releases each tile's reset from a register beside the tile, a fixed
+number of core cycles after its own synchronized core reset is released. A row
+that is offered a track at every edge then takes eight tracks in eight
+consecutive cycles out of every II. The offsets are the same in both rows
+(tile i of the north row and tile 8 + i of the south row).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile of the row
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Reset released after the core reset, cycles
+     - 0
+     - 1
+     - 2
+     - 3
+     - 5
+     - 6
+     - 7
+     - 8
+
 Port budgets
 ------------
 
-The block is constrained with these budgets in its SDC. Every input is driven
-by a ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
+The block is constrained with these budgets. Each one counts from the mean
+arrival of its clock at the block's registers (see Clocks), not from the clock
+port. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives
+10 fF. Every minimum delay is zero.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Mode
-     - Clock
+     - Reference
      - Input delay
      - Output delay
    * - ``trk0_valid``, ``trk0_data``, ``trk1_valid``, ``trk1_data``
@@ -127,6 +243,16 @@ by a ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
      - ``clk``
      -
      - 377 ps
+   * - ``scan_in[0]`` to ``[18]``, ``scan_out[0]`` to ``[18]``
+     - ``func``
+     - ``clk``
+     - 424 ps, hold only
+     - 377 ps, hold only
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``func``
+     - ``ring_clk``
+     - 424 ps, hold only
+     - 377 ps, hold only
    * - ``ring_in_valid``, ``ring_in_data``
      - ``func``
      - ``ring_clk``
@@ -137,30 +263,99 @@ by a ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
      - ``ring_clk``
      -
      - 8 ns
-   * - every port
+   * - ``rst_n``, ``ring_rst_n``
+     - both
+     - ``clk``, ``ring_clk``
+     - 0 ps, at most 943 ps to the synchronizer, no hold check
+     -
+   * - every other port but ``scan_en``
      - ``shift``
-     - ``clk`` or ``ring_clk``
+     - ``ring_clk`` for the ring ports and chain 19, ``clk`` for the rest
      - 2 ns
      - 2 ns
 
-The minimum delays are zero. The budgets count from the mean arrival of the
-clock at the block's registers, not from the clock port. They assume that the
-registers on the other side of each port are clocked at that same mean arrival,
-which is why the neighbours' boundary registers must sit on the window of 490
-to 580 ps. Where a neighbour's registers are clocked earlier or later, move the
-difference between the two mean arrivals into that neighbour's own budget.
+The chains carry data only while ``scan_en`` is high, so setup on the scan
+ports is cut in the ``func`` mode and timed in the ``shift`` mode, and hold is
+checked in both. ``scan_en`` is held at 0 in the ``func`` mode and at 1 in the
+``shift`` mode, so its own paths are timed in neither.
 
 Track inputs, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` are on the west
-edge, with ``clk`` at the spine. Records and ``scan_out`` are on the east edge
-and the ring ports on the north edge.
+edge, with ``clk`` at the middle of the spine. Records and ``scan_out`` are on
+the east edge and the ring ports on the north edge. The floorplan document,
+section Pins, gives the stretch of each group.
 
 Software
 --------
 
-The ring reaches the block through its ring node. The hop count of a frame
-counts the ring nodes that it passes before it reaches the partition, so the
-two partitions of the chip need no strap to tell them apart. Use this sequence
-to bring a partition into operation:
+The ring reaches the block through its ring node, in the ``ring_clk`` domain.
+A frame is three valid words (header, address and data) with an idle cycle
+before and after it. The node delays every word by 12 ring cycles. It acts on a
+frame whose hop count is zero and whose done flag is clear, reduces a nonzero
+hop count by one, and passes everything else on unchanged. Send frames with
+done and error clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - header
+     - 15:12
+     - hop count, the number of ring nodes that the frame passes before it
+       reaches this one
+   * -
+     - 11
+     - write (1) or read (0)
+   * -
+     - 10
+     - done, set by the node that acted on the frame
+   * -
+     - 9
+     - error, set when the access was not performed or not confirmed
+   * -
+     - 8:0
+     - free for the sender, returned unchanged
+   * - address
+     - 15:0
+     - register address
+   * - data
+     - 15:0
+     - the value of a write, or the value read when the frame returns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+   * - 0x0000
+     - control (bit 0 and bit 1 enable stream 0 and 1, bit 2 clears the
+       counters)
+     - read, write
+   * - 0x0001
+     - status (bit s set while stream s holds tracks)
+     - read
+   * - 0x0010 + 8s + 2c
+     - counter c of stream s, low half, which latches the high half
+     - read
+   * - 0x0011 + 8s + 2c
+     - counter c of stream s, latched high half
+     - read
+   * - 0x1000 + 128i + a
+     - table word a of tile i
+     - read, write
+   * - 0x1800 + a
+     - table word a of every tile
+     - write, reads zero
+
+The four counters of each stream count tracks transferred, records sent,
+stalled cycles and saturated records. The full map, with every bit and the
+outcome of each access, is in the interface document, section Registers.
+
+The two partitions of the chip need no strap to tell them apart, because the
+hop count selects the node. Use this sequence to bring a partition into
+operation:
 
 #. Assert both resets with both clocks running, release them, and send the
    first frame no earlier than 8 ring cycles after the later release.
@@ -195,56 +390,208 @@ Scan
 ----
 
 The block has full scan with muxed scan flip-flops, and 20 chains at the top.
+Top chain c, for c = 0 to 15, runs through tile c, whose four chains it joins
+in the order 0, 1, 2, 3. The ASAP7 scan flip-flops have only an inverting
+output, so a chain can invert the data between its ``scan_in`` and
+``scan_out``. The lengths and polarities below are those of the scan flush on
+the final netlists (the top at commit 32a8ff5, the tile at ccc1f96). The scan
+chain description files list every chain's cells in order.
 
 .. list-table::
    :header-rows: 1
 
    * - Top chain
-     - Clock
+     - Shift clock
      - Contents
+     - Flip-flops
+     - From ``scan_in`` to ``scan_out``
    * - 0 to 15
      - ``clk``
-     - the four chains of tile c, in the order 0, 1, 2, 3, for top chain c
-   * - 16, 17, 18
+     - the four chains of tile c (1,176, 1,176, 1,176 and 1,174 flip-flops)
+     - 4,702 each
+     - not inverted
+   * - 16, 17
      - ``clk``
      - the top's own core-clock registers
+     - 844 each
+     - not inverted
+   * - 18
+     - ``clk``
+     - the top's own core-clock registers
+     - 842
+     - not inverted
    * - 19
      - ``ring_clk``
      - the top's ring-clock registers
+     - 279
+     - inverted
 
-Set ``scan_en`` to 1 and run both clocks at 100 MHz to shift. The clock gates
-take their test enable from ``scan_en``, so they are open while you shift.
-Hold ``scan_en`` at 0 in functional operation. The ASAP7 scan flip-flops have
-only an inverting output, so a chain can invert the data between its
-``scan_in`` and ``scan_out``. Take the length and polarity of each chain from
-the scan-inserted netlist.
+No chain crosses from one clock to the other. The clock gates take their test
+enable from ``scan_en``, so they are open while you shift. Hold ``scan_en`` at
+0 in functional operation.
+
+Test each pattern in this order:
+
+#. Hold ``rst_n`` and ``ring_rst_n`` high for the whole test. The first stage
+   of each reset synchronizer then captures a known 1, and you control the
+   synchronized resets through the chains.
+#. Stop both clocks and set ``scan_en`` to 1. Its paths are not timed, so
+   change it only while both clocks are stopped and give it time to settle
+   before the next edge.
+#. Shift with both clocks at 10 ns. They may run at any phase to each other.
+   Chains 0 to 18 shift on ``clk`` and chain 19 on ``ring_clk``, so give each
+   clock as many edges as its longest chain needs. Change ``scan_in`` within
+   2 ns after each edge and strobe ``scan_out`` in the last 2 ns before the
+   next edge, both counted from the registers' mean arrival (see Clocks).
+#. Stop both clocks and set ``scan_en`` to 0.
+#. Capture with one clock only, ``clk`` or ``ring_clk``, and keep the other
+   stopped. The paths between the two clocks are bounded to 943 ps and have no
+   hold check, so an edge of both clocks in one capture can load an undefined
+   value. Leave at least one functional period of the capturing clock (943 ps
+   for ``clk``, 20 ns for ``ring_clk``) between its last shift edge and the
+   capture edge, because the ``func`` mode times the captured paths at those
+   periods.
+#. Stop the clock, set ``scan_en`` to 1 and shift the result out while you
+   shift the next pattern in.
 
 Power
 -----
 
-The tiles route their signals on M1 to M5 and carry their supply straps on M5.
-The top routes its signals on M1 to M7 and carries a power mesh on M8 and M9,
-which reaches the tiles' M5 straps through M6 and M7. Connect the chip's grid to
-the top's M8 and M9 mesh. The block holds static IR drop within 2% of each rail,
-shared as 0.5% in the tile and 1.5% at the top, so the drop of the chip's grid
-up to the block's mesh comes on top of that.
+The tiles route their signals on M1 to M5 and carry their supply straps on M5,
+a VDD and a VSS strap every 2.16 um. The top routes its signals on M1 to M7 and
+carries a mesh on M8 and M9, which reaches the tiles' M5 straps and the spine's
+rails through M6 and M7. Each mesh layer holds one VDD and one VSS strap in
+every 10.8 um, 5.4 um apart, and no signal wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Strap width
+     - Pitch of each rail
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.8 um
+   * - M9
+     - vertical
+     - 1.6 um
+     - 10.8 um
+
+Connect the chip's grid to the top's M9 straps, which are the block's supply
+pins in its LEF view. They run the whole height of the die, with VDD straps
+centred at x = 8.1 + 10.8k um and VSS straps at x = 2.7 + 10.8k um from the
+block's west edge.
+
+The specification allows a static drop of 2% of the supply on each rail, 0.5%
+in the tile and 1.5% at the top. The drop of the chip's grid up to the M9
+straps comes on top of that. Sign-off gives 1.01% on VDD and 1.06% (7.4 mV) on
+VSS at the top (commit 32a8ff5) and 0.22% in the tile (commit 71ae74f).
+
+The top's figure rests on a supply model of the project's own choosing. It
+takes the chip's bumps as 16 um pads on a 50 um grid for each rail, with the
+VSS grid offset by half a pitch, and feeds each rail at five points, 3.2 um
+apart, along every M9 strap of its net that a pad covers (350 points for each
+rail). The chip must therefore provide a 16 um bump of each rail every 50 um,
+VDD at (25 + 50i, 25 + 50j) um from the block's south-west corner and VSS offset
+by 25 um in x and y, each touching the straps of its net along about 13 um, or
+a feed that is at least as good. With one feed point at each bump's centre the
+top reads 1.70% on VDD and 1.56% on VSS, over its 1.5% share, and 1.92% and
+1.76% with the tile's drop added, still within 2% for each rail (the floorplan
+document, section Power plan, gives the runs).
+
+The block draws 167.7 mW (sign-off's power check at commit 32a8ff5). The
+figure is taken in the ``func`` mode at the TT corner, on the top testbench's
+workload run, which keeps both streams at full rate (2,000 tracks per 1,000
+cycles) after loading the tables over the ring, with both clocks at their
+functional periods and the final netlist's activity over 5,823 ns. Each of the
+sixteen tiles counts with 10.12 mW, the power of the tile's own sign-off run
+(its random-track run at full rate, ``func`` mode, TT), which makes 161.9 mW,
+and the top's own cells draw the other 5.8 mW. The activity comes from a
+simulation without cell delays, so glitch power is not counted.
 
 Measured results
 ----------------
 
 The partition is built with 10 multipliers a tile (II = 8, LT = 25), so the
 port-to-port latency is 28 cycles and the partition sustains 2,000 tracks per
-1,000 cycles. The README's status table gives every measured figure with the
-run and commit behind it: timing at SS and FF on the routed levels and flat,
-clock insertion and spread from the ``clk`` port, IR drop, scan chain lengths
-and power at the workload's activity.
+1,000 cycles. Clock insertion, IR drop and power are given above. Setup is at
+SS and hold at FF unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+     - Commit
+   * - setup and hold WNS, sign-off
+     - +39.1 ps, +6.3 ps
+     - +50.5 ps, +8.6 ps
+     - tile 79b0234 and 71ae74f, top 32a8ff5
+   * - flat timing of both levels, ``func`` mode
+     -
+     - setup +25.8 ps, hold +6.6 ps
+     - 32a8ff5
+   * - flat timing of both levels, ``shift`` mode
+     -
+     - setup +187.2 ps, hold +6.6 ps
+     - 32a8ff5
+   * - throughput and latency, workload run
+     -
+     - 2,000 tracks per 1,000 cycles, 28 cycles with no spread
+     - 32a8ff5
+   * - outline
+     - 54.641 x 109.282 um
+     - 467.208 x 269.46 um
+     - tile 79b0234, top 32a8ff5
+   * - routed cells
+     - 23,796
+     - 16,981, besides the tiles
+     - tile 79b0234, top 32a8ff5
+   * - DRC, LVS and detailed routing
+     - clean
+     - clean
+     - tile 71ae74f, top 32a8ff5
+   * - global routing over the router's derated capacity
+     - 499 tracks
+     - 386 tracks
+     - tile 79b0234, top 32a8ff5
+   * - mutants caught, all and control
+     - every one
+     - 30 of 30, 19 of 20
+     - tile 71ae74f, top 32a8ff5
+
+Known limitations
+~~~~~~~~~~~~~~~~~
 
 These points need your attention:
 
-* The top's IR figure (1.06%) assumes 16 um bumps on a 50 um grid for each
-  rail; check it against the chip's own bump map.
 * Global routing at both levels leaves tracks over the router's derated
-  capacity, with detailed routing clean; see the pending list.
+  capacity (table above), with free physical tracks on every such edge and no
+  detailed-routing violation. This is the one row of the project's pending list
+  (``global_route_overflow``). Clearing it needs the tile's slice plan or the
+  top's spine budget revisited.
+* The timing models leave out exceptions that name ``-to`` or ``-through``
+  points. The top's ``func`` model therefore holds ``scan_out`` to the core
+  period, which its SDC does not, so the model is tighter than the SDC there
+  and never looser.
+* The top's IR figure holds only for the supply model in Power. Check it
+  against the chip's own bump map.
+* One control mutant survives at the top. It holds bit 27 of stream 0's
+  saturated-record counter at 0, which only a run long enough to count 2^27
+  such records can reveal.
+* ``scan_en`` is timed in neither mode at the top, so no settling time has been
+  measured for it.
 * ASAP7 has no antenna rules and no LVS deck with device extraction, so
   antenna checks do not apply, and LVS traces metal and vias to the cells'
   pins.
