@@ -111,10 +111,13 @@ First review
        overflows or spills onto the M6 that feeds the tiles' power.
      - The spine is about 45 um tall, derived in the floorplan from the
        derated M2, M4 and M6 tracks with the power straps counted.
-     - Spine track budget in the floorplan document. The top's global route
-       still leaves 386 tracks over the router's derated capacity, none over
-       the physical tracks, and detailed routing is clean (open, listed as
-       pending).
+     - Spine track budget in the floorplan document. Open: the top's global
+       route still leaves 386 tracks over the router's derated capacity (1 to
+       3 tracks on single gcell edges at the spine's centre, none over the
+       physical tracks), and detailed routing is clean. Four attempts at the
+       cause are recorded with their figures (the mid-row register columns
+       wider and thinner, the buses held to M4 to M7), and none removed it.
+       Listed as pending.
    * - DR-10
      - medium
      - The nearest-size rule can pick 6 or 7 multipliers, whose throughput
@@ -196,3 +199,28 @@ five more cases.
      - Top bench, run core_reset (record data zero in every cycle after the
        reset). The benches on the netlists from random initial states at
        sign-off.
+
+Open after sign-off
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Item
+     - Case
+     - Status
+   * - control mutant 105 of the top
+     - Bit 27 of a 32-bit event counter held at 0 (``txp_regs``). A counter
+       counts at most one event a cycle and has no load path, so a bench run
+       reaches bit 27 only after 2^27 cycles, about 6.8 hours of simulation,
+       against the bench's 20 s.
+     - Survives the sign-off mutant check (19 of 20 control mutants caught,
+       against a bar of 14). The counter boundary bench, on the RTL in
+       ``make test``, preloads the counters by a hierarchical force and does
+       catch it, but sign-off's mutant runs use a flattened netlist that it
+       cannot address.
+   * - DR-9
+     - Global route overflow against the derated capacity.
+     - Tile 499 and top 386 tracks, listed as pending with the attempts in
+       the run records.

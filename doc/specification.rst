@@ -546,6 +546,16 @@ The partition is built with 10 multipliers, the setting whose first synthesis
 came nearest the planned 30,000 cells a tile. Its throughput goal is therefore
 2,000 tracks per 1,000 cycles and its latency 28 cycles.
 
+The requirements' cell counts are estimates made before any synthesis: about
+30,000 cells a tile, 13,000 for the top's own logic and about 493,000 placed in
+all. At 10 multipliers the design is smaller, and its planned size is what
+synthesis gives: 18,955 cells a tile and 9,886 for the top's own logic. Placed
+and routed, a tile holds 23,804 cells and the top's own logic 16,981, so the
+partition places 397,845 cells in all (sixteen tiles and the top, without taps
+and fillers). The growth from synthesis to routing is mostly hold buffers,
+repeaters and port buffers. The design is neither padded nor cut to meet the
+estimate.
+
 Register ring
 -------------
 
