@@ -120,3 +120,23 @@ something has a record beside this file.
      - 386 (derated capacity only)
      - 0
      - 2,206
+   * - tile-overflow-trials
+     - tile
+     - 12ee253
+     - global route with repair, slice columns 8 and 12 sites apart, partial blockages of 50% and 30% over the register columns
+     - +16.0, +14.2, +11.9, +16.5 (flow)
+     - 0
+     - +9.9, +9.7, +9.5, +9.7 (flow)
+     - 602, 503, 556, 735 against 499 kept (derated capacity only)
+     - not run
+     - not recorded
+   * - top-layer-trials
+     - top
+     - 32a8ff5
+     - global route alone on the clock-tree database, broadcast buses and all tile data nets held to M4 to M7
+     - not timed
+     -
+     -
+     - 433 and 429 against 279 for the same router run with the planned layers
+     - not run
+     - 2,206
