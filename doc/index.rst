@@ -23,3 +23,4 @@ coefficient tables and reads the counters.
    model
    design_review
    integration
+   release-1.0

@@ -140,3 +140,13 @@ something has a record beside this file.
      - 433 and 429 against 279 for the same router run with the planned layers
      - not run
      - 2,206
+   * - release-1.0
+     - tile and top
+     - 56a2b3b
+     - both levels rebuilt from an empty build folder to GDS, ``make signoff`` with ``--record`` (SIGNOFF PASS at both levels, own checks pass)
+     - tile +39.1, top +50.5 (sign-off)
+     - 0
+     - tile +6.3, top +8.6 (sign-off)
+     - tile 499, top 386 (derated capacity only)
+     - 0
+     - tile 3,836, top 2,206
