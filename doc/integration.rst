@@ -10,8 +10,10 @@ the block needs from the chip around it. The ports, registers and protocols are
 in the Mulhouse-TXP interface document.
 
 Every figure below names the commit of the run that measured it. The top was
-last rebuilt and signed off at commit 32a8ff5, on the tile that was signed off
-at 79b0234 and again, unchanged, at 71ae74f.
+rebuilt and signed off at commit 32a8ff5, on the tile that was signed off at
+79b0234 and again, unchanged, at 71ae74f. The release run at commit 56a2b3b
+rebuilt both levels from a clean clone to the same layouts and gave the same
+figures.
 
 Views
 -----
@@ -19,9 +21,9 @@ Views
 ``make handoff`` builds both levels from a clean checkout where they are
 missing and collects their views in ``build/handoff``, in one folder for each
 level. ``build/handoff/SHA256SUMS`` holds the SHA-256 checksum of every file.
-The hand-off of commit 32a8ff5 passed the view check, in which the pins of
-every LEF and Liberty view agree with the ports of that level's netlist (534
-port bits on the tile and 1,045 on the top).
+The hand-off of release 1.0 (commit 56a2b3b) passed the view check, in which
+the pins of every LEF and Liberty view agree with the ports of that level's
+netlist (534 port bits on the tile and 1,045 on the top).
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +77,8 @@ and need no helper procedure. The corners are SS (0.63 V, 100 C), TT (0.7 V,
 The scan chain description files give the STIL scan structures of each level,
 written from its routed netlist and layout. For every chain they list the
 length, the scan input and output, the shift clock, the inversion and the
-cells in shift order. The hand-off of commit 32a8ff5 was collected before
-these two files were added, so its checksum list does not name them.
+cells in shift order. The scan flush runs compare them with the chains that
+they shift through, and fail on a chain of the wrong length or order.
 
 Clocks
 ------
