@@ -234,14 +234,16 @@ Routing uses M2 to M5, with the clock on M4 and M5. After detailed routing the
 rows are filled with plain filler cells. Decap cells carry M1 shapes, which can
 break spacing to wires that were routed before them.
 
-The global router reports about 700 tracks over its derated capacity, nearly all
-along the west edge of the product columns of the MAC bands (x near 44 um,
-between 50 and 103 um). Each row of a band carries about eight nets across that
-edge, the product and accumulator bits in and out, which is more than the
-platform's 25% capacity derate leaves on M2 and M4. Every such gcell edge still
-has free tracks, and detailed routing finishes with no violation. Lower derates
-or a shifted strap grid do not remove this overflow, since it comes from the
-place of the columns in the slice plan.
+The global router reports 499 tracks over its derated capacity, one to three on
+single gcell edges: along the west edge of the product and accumulator columns
+of the MAC bands (x near 45 um, between 50 and 103 um), in the bands' adders,
+and in the table below the bands. Each row of a band carries about eight nets
+across the columns' west edge, the product and accumulator bits in and out,
+which is more than the platform's 25% capacity derate leaves on M2 and M4 beside
+the flops' pin access. Every such gcell edge still has free tracks, and detailed
+routing finishes with no violation. Wider gaps between the register columns and
+partial placement blockages over them moved the overflow without removing it;
+the overflow record in ``runs/`` gives the figures.
 
 ``make tile-eco`` extracts the routed tile and times it at SS, TT and FF, each
 in a session of its own as sign-off does, and counts the ends that miss setup,
