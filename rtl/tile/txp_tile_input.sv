@@ -17,6 +17,8 @@ module txp_tile_input (
   output logic [15:0] tag
 );
 
+  logic capture;
+  logic [335:0] port_in;
   logic [335:0] port_data;
   logic port_clk;
   logic hold_clk;
@@ -32,15 +34,23 @@ module txp_tile_input (
 
   // Capture only where a window may start, so that a stray in_valid cannot
   // overwrite the track of the window in progress.
+  assign capture = in_valid && window_next;
+
   txp_clock_gate u_port_gate (
     .clk(clk),
-    .enable(in_valid && window_next),
+    .enable(capture),
     .test_enable(scan_en),
     .gated_clk(port_clk)
   );
 
+  // Hold the bus still behind the pins outside the capture slot. The stream's
+  // bus changes with every track that passes the tile, and only the captured
+  // one needs to reach the port registers. The slot alone opens the gates, so
+  // that in_valid, a port, reaches no more than the clock gate.
+  assign port_in = in_data & {336{window_next}};
+
   always_ff @(posedge port_clk) begin
-    port_data <= in_data;
+    port_data <= port_in;
   end
 
   assign track_port = port_data[319:0];
