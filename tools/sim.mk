@@ -242,3 +242,29 @@ bench-counters:
 	@if [ "$$(tail -n 1 $(BENCH_BUILD)/txp_top_counters.log)" = "BENCH PASS" ]; then \
 	  echo "bench: counter boundaries pass"; else tail -5 $(BENCH_BUILD)/txp_top_counters.log; \
 	  echo "bench: counter boundaries FAIL"; exit 1; fi
+
+# Input isolation of the tile's input stage: the bus behind the pins holds still outside the slot
+
+ISOLATION_BUILD = $(CHECKS_BUILD)/isolation
+ISOLATION_RTL = rtl/common/txp_clock_gate.sv rtl/tile/txp_tile_input.sv
+ISOLATION_TB = tests/isolation/txp_tile_input_isolation_tb.sv
+
+.PHONY: isolation isolation-bad-input
+
+isolation: $(CELL_MODEL)
+	@mkdir -p $(ISOLATION_BUILD)
+	$(call sim_logged,$(ISOLATION_BUILD)/isolation,-v $(CELL_MODEL) $(ISOLATION_RTL) $(ISOLATION_TB) --top txp_tile_input_isolation_tb)
+	test "$$(cat $(ISOLATION_BUILD)/isolation.status)" = 0
+	grep -q "isolation: PASS" $(ISOLATION_BUILD)/isolation.log
+
+# Pass only when the test fails on an input stage whose bus follows the pins
+isolation-bad-input: $(CELL_MODEL)
+	@mkdir -p $(ISOLATION_BUILD)
+	sed 's/assign port_in = in_data & {336{window_next}};/assign port_in = in_data;/' rtl/tile/txp_tile_input.sv \
+	  > $(ISOLATION_BUILD)/txp_tile_input_unisolated.sv
+	! cmp -s rtl/tile/txp_tile_input.sv $(ISOLATION_BUILD)/txp_tile_input_unisolated.sv
+	$(call sim_logged,$(ISOLATION_BUILD)/unisolated,-v $(CELL_MODEL) rtl/common/txp_clock_gate.sv \
+	  $(ISOLATION_BUILD)/txp_tile_input_unisolated.sv $(ISOLATION_TB) --top txp_tile_input_isolation_tb)
+	test "$$(cat $(ISOLATION_BUILD)/unisolated.status)" != 0
+	grep -q "isolation: FAIL" $(ISOLATION_BUILD)/unisolated.log
+	@echo "isolation-bad-input: the input stage without isolation was caught"
