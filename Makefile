@@ -15,7 +15,7 @@ include tools/sim.mk
   signoff signoff-tile signoff-top
 
 help:
-	@echo "make test        model self-checks, vectors, benches at 6, 8 and 10 multipliers, four-state reset check"
+	@echo "make test        model self-checks, vectors, benches at 6, 8 and 10 multipliers, four-state reset check, input isolation"
 	@echo "make ci          what continuous integration runs"
 	@echo "make tile-final  the tile to GDS and its views"
 	@echo "make top-final   the top to GDS"
@@ -29,7 +29,7 @@ model:
 vectors:
 	$(PYTHON) model/gen_vectors.py --check
 
-test: model vectors bench-multipliers bench-counters fourstate
+test: model vectors bench-multipliers bench-counters fourstate isolation
 
 # Sign-off checks that need only the sources; coverage since the RTL freeze
 signoff-ci:
@@ -61,7 +61,8 @@ check-tests: tile-place top-place tile-final
 	sh tests/floorplan/bad_floorplan.sh top build/txp_top/place/txp_top.def
 	sh tests/slvt/bad_share.sh build/txp_tile/place/txp_tile.def
 	sh tests/drc/bad_windows.sh
-	$(MAKE) --no-print-directory fourstate-bad-input tile-slice-test scanflush-tile-bad-input \
+	sh tests/power/bad_table.sh
+	$(MAKE) --no-print-directory fourstate-bad-input isolation-bad-input tile-slice-test scanflush-tile-bad-input \
 	  scanflush-description-bad-input
 
 ci: test signoff-ci tile-ci tile-equiv early floorplan-check slvt-check scanflush-tile check-tests
@@ -81,11 +82,11 @@ slvt-final: tile-final top-final
 	$(PYTHON) scripts/slvt_share.py build/txp_top/final/txp_top.def
 
 signoff: signoff-top scanflush-tile scanflush-top top-flat top-insertion floorplan-check slvt-check slvt-final \
-  decap-budget handoff
+  decap-budget power-breakdown handoff
 
 # Capacitance and leakage of the kit's decap cells by circuit simulation, into the table that the
 # levels' decap settings quote
-.PHONY: decap-cells decap-budget drc-windows-tile drc-windows-top
+.PHONY: decap-cells decap-budget power-breakdown drc-windows-tile drc-windows-top
 decap-cells:
 	$(PYTHON) scripts/decap_cells.py --decks build/decap_cells --csv runs/decap-cells.csv
 
@@ -102,6 +103,15 @@ decap-budget: signoff-top
 	  --lef $(DECAP_LEFS) build/txp_tile/views/txp_tile.lef \
 	  --power build/signoff/txp_top/power/instances.tsv --decap-table runs/decap-cells.csv \
 	  --level-power-mw $(call signoff_power,build/signoff/txp_top/report.json) --out build/decap/txp_top.txt
+
+# Where each level's power goes at the workload, by group of cells, by net and by bus, from the
+# per-instance tables of the sign-off runs (runs/power-baseline.rst)
+power-breakdown: signoff-top
+	mkdir -p build/power
+	$(PYTHON) scripts/power_breakdown.py --level txp_tile --table build/signoff/txp_tile/power/instances.tsv \
+	  --netlist build/txp_tile/final/txp_tile.v --port in_data --output build/power/txp_tile.txt
+	$(PYTHON) scripts/power_breakdown.py --level txp_top --table build/signoff/txp_top/power/instances.tsv \
+	  --netlist build/txp_top/final/txp_top.v --macro txp_tile --output build/power/txp_top.txt
 
 # Further draws of sign-off's drc windows after a whole sign-off run (seed 0), each in a run of its
 # own, and the windows that the draws read together. The tile's seeds read all of its windows.
