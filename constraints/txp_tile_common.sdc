@@ -17,9 +17,9 @@ set outside [at_mean_arrival clk]
 # track and table inputs
 set functional_inputs [get_ports {rst_n in_valid in_data[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$outside -max 335 $functional_inputs
-set_input_delay {*}$outside -min -40 $functional_inputs
+set_input_delay {*}$outside -min -20 $functional_inputs
 
 # record and read data outputs
 set functional_outputs [get_ports {out_valid out_data[*] cfg_rdata[*]}]
 set_output_delay {*}$outside -max 325 $functional_outputs
-set_output_delay {*}$outside -min -65 $functional_outputs
+set_output_delay {*}$outside -min -35 $functional_outputs

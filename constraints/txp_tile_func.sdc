@@ -14,7 +14,7 @@ if {![info exists scan_en_free] || !$scan_en_free} {
 
 source [file join [file dirname [info script]] txp_tile_common.sdc]
 
-# scan ports, on the functional budgets
+# scan ports, on the scan links' early budgets
 set_input_delay {*}$outside -max 335 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min -40 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 325 [get_ports {scan_out[*]}]

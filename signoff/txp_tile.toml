@@ -16,12 +16,24 @@ name = "shift"
 sdc = ["constraints/txp_tile_shift.sdc"]
 
 # Port budgets of the tile budget document, against the registers' mean clock arrival:
-# inputs 335 ps late and -40 ps early, outputs 325 ps late and -65 ps early
+# inputs 335 ps late and -20 ps early, outputs 325 ps late and -35 ps early. The scan links
+# run from tile to tile and keep -40 ps and -65 ps early; the first entry that matches a
+# port in a mode binds it.
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [-0.040, 0.335]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.065, 0.325]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [-0.040, 0.335]
-output_ns = [-0.065, 0.325]
+input_ns = [-0.020, 0.335]
+output_ns = [-0.035, 0.325]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -41,8 +53,8 @@ output_ns = [-0.065, 4.0]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [-0.040, 0.335]
-output_ns = [-0.065, 0.325]
+input_ns = [-0.020, 0.335]
+output_ns = [-0.035, 0.325]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
