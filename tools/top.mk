@@ -259,6 +259,9 @@ top-flat: $(TOP_FLAT_INPUTS)
 TOP_INSERTION_LIMIT ?= 590
 TOP_SPREAD_LIMIT ?= 100
 TOP_INSERTION_WINDOWS := 280 320 200 240 490 580
+# Clock offsets across the tile's edge that its early port budgets allow, inputs then outputs, ps
+TOP_OFFSET_LIMITS_SS ?= 88 69
+TOP_OFFSET_LIMITS_FF ?= 68 42
 top_insertion_run = $(call top_flat_session,$(1),$(2)) FLAT_SDC=$(TOP_SDC) \
   INSERTION_LIMIT=$(TOP_INSERTION_LIMIT) SPREAD_LIMIT=$(TOP_SPREAD_LIMIT) $(3) \
   laypnr -threads $(TOP_THREADS) -exit $(CURDIR)/scripts/clock_insertion.tcl > $(TOP_FLAT)/insertion_$(1).log 2>&1 \
@@ -267,14 +270,17 @@ top_insertion_run = $(call top_flat_session,$(1),$(2)) FLAT_SDC=$(TOP_SDC) \
 
 top-insertion: $(TOP_FLAT_INPUTS)
 	@mkdir -p $(TOP_FLAT)
-	@$(call top_insertion_run,ss,$(TOP_FLAT_SS_LIBS),INSERTION_WINDOWS='$(TOP_INSERTION_WINDOWS)')
-	@$(call top_insertion_run,ff,$(TOP_FLAT_FF_LIBS))
+	@$(call top_insertion_run,ss,$(TOP_FLAT_SS_LIBS),INSERTION_WINDOWS='$(TOP_INSERTION_WINDOWS)' OFFSET_LIMITS='$(TOP_OFFSET_LIMITS_SS)')
+	@$(call top_insertion_run,ff,$(TOP_FLAT_FF_LIBS),OFFSET_LIMITS='$(TOP_OFFSET_LIMITS_FF)')
 
 # Each flat check must fail on a bad input: a limit below the measured spread, and a tile SPEF that is missing
 top-insertion-bad-input: $(TOP_FLAT_INPUTS)
 	@if $(MAKE) --no-print-directory top-insertion TOP_SPREAD_LIMIT=10; then \
 	  echo "top-insertion-bad-input: a spread limit of 10 ps passed"; exit 1; fi
 	@echo "top-insertion-bad-input: the spread limit of 10 ps failed, as it must"
+	@if $(MAKE) --no-print-directory top-insertion TOP_OFFSET_LIMITS_SS='10 10' TOP_OFFSET_LIMITS_FF='10 10'; then \
+	  echo "top-insertion-bad-input: offset limits of 10 ps passed"; exit 1; fi
+	@echo "top-insertion-bad-input: the offset limits of 10 ps failed, as they must"
 
 top-flat-bad-input: $(TOP_FLAT_INPUTS)
 	@if $(MAKE) --no-print-directory top-flat TOP_FLAT_TILE_SPEF=$(TOP_FLAT)/missing.spef; then \
