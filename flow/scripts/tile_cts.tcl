@@ -5,21 +5,28 @@ source [file join [file dirname [info script]] tile_clock.tcl]
 report_insertion "tile_cts: tree built,"
 
 # Delay the root while the middle of the registers' arrivals at the slow corner lies over 10 ps, about half
-# a root buffer, below the middle of the window. A delay on the common root costs no skew inside the tile.
-proc spread_middle {} {
+# a root buffer, below the middle of the window, and while the latest arrival, one root buffer later, stays
+# 10 ps under the window's top: routing raised the latest arrival by 6 to 8 ps over this step's estimate.
+# A delay on the common root costs no skew inside the tile.
+proc spread_slow {} {
   set arrivals [register_arrivals slow]
-  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 lassign $::env(TILE_CLOCK_WINDOW) window_low window_high
 set middle [expr {($window_low + $window_high) / 2.0}]
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 set delays 0
-while {$delays < 4 && [spread_middle] < $middle - 10} {
+set step 0.0
+lassign [spread_slow] low high
+while {$delays < 4 && ($low + $high) / 2.0 < $middle - 10 && $high + $step <= $window_high - 10} {
   set buffer [insert_buffer -net [$clock_net getName] -buffer_cell $::env(TILE_CLOCK_ROOT_CELL) \
     -buffer_name clk_root_delay_$delays -net_name clk_root_delay_$delays]
   set_dont_touch $buffer
   estimate_parasitics -placement
   incr delays
+  set before $high
+  lassign [spread_slow] low high
+  set step [expr {$high - $before}]
 }
 puts "tile_cts: $delays root delay buffers of $::env(TILE_CLOCK_ROOT_CELL)"
 report_insertion "tile_cts: root delayed,"

@@ -20,10 +20,10 @@ if {![file exists $::env(RESULTS_DIR)/5_route.spef] ||
 }
 read_spef $::env(RESULTS_DIR)/5_route.spef
 
-# Count the ends that miss setup, or hold by the tile's margin
+# Count the ends that miss setup or hold by the tile's margins
 set hold_margin $::env(TILE_HOLD_MARGIN)
 set ends 0
-foreach {kind margin} [list max 0 min $hold_margin] {
+foreach {kind margin} [list max $::env(TILE_SETUP_MARGIN) min $hold_margin] {
   utl::redirectStringBegin
   report_checks -path_delay $kind -format end -group_path_count 100000 -slack_max [expr {$margin - 0.001}]
   incr ends [llength [regexp -all -inline -line {^\S+ \(\S+\)\s+\S+\s+\S+\s+-?[\d.]+} [utl::redirectStringEnd]]]

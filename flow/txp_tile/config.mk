@@ -48,7 +48,8 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_SCRIPTS)/slice_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 0 1 2 3
 export PRE_IO_PLACEMENT_TCL = $(TILE_SCRIPTS)/tile_floorplan.tcl
-export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_checks.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_port_nets.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_global_place.tcl
 export POST_RESIZE_TCL = $(TILE_SCRIPTS)/tile_resize_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/slice_count.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_SCRIPTS)/slice_count.tcl
@@ -74,8 +75,15 @@ export POST_CTS_TCL = $(TILE_SCRIPTS)/tile_cts.tcl
 # one corner each do not give, so the repairs aim 5 ps further.
 export TILE_HOLD_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
+# Setup at SS must keep 15 ps at sign-off and in flat timing, which reads the tile's paths as the routed
+# check does. The repairs aim 5 ps further, and the routed check repairs what falls short of 15 ps.
+export TILE_SETUP_MARGIN = 15
+export SETUP_SLACK_MARGIN = 20
 
 # routing
+# The global router may end with a few gcell edges over their physical tracks at the MAC register
+# columns. Detailed routing clears them, and the routed check reads the result.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_route_global.tcl
 export POST_DETAIL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_route_detail.tcl
 

@@ -1,0 +1,43 @@
+# Isolation gates and checks at global placement
+
+set block [ord::get_db_block]
+
+# Free the in_data nets again, so that later repairs may buffer them
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match {in_data\[*\]} [$bterm getName]]} {
+    lappend port_nets [[$bterm getNet] getName]
+  }
+}
+unset_dont_touch [get_nets $port_nets]
+
+# Move each isolation gate to its pin, three rows deep in the order of the
+# pins, and leave the legalizing to detailed placement. The port registers
+# sit beside the logic that reads them, and the long wire up to them should
+# switch only when the tile captures a track.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gates {}
+foreach bterm [$block getBTerms] {
+  if {![string match {in_data\[*\]} [$bterm getName]]} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match AND2* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    utl::error FLW 734 "[$bterm getName] does not drive one isolation gate."
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  lappend gates [list $x [[lindex $loads 0] getInst]]
+}
+set count 0
+foreach gate [lsort -integer -index 0 $gates] {
+  lassign $gate x inst
+  set width [[$inst getMaster] getWidth]
+  set row [expr {1 + $count % 3}]
+  $inst setLocation [expr {max([$core xMin], min($x - $width / 2, [$core xMax] - $width))}] \
+    [expr {[$core yMin] + $row * $row_height}]
+  $inst setPlacementStatus PLACED
+  incr count
+}
+puts "tile_global_place: $count isolation gates moved to their pins"
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] tile_checks.tcl]
