@@ -108,6 +108,8 @@ export TOP_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_
 export TOP_CLOCK_TRUNK_CELL = INVx13_ASAP7_75t_L
 export TOP_CLOCK_ROOT_CELL = INVx13_ASAP7_75t_L
 export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+# A buffer that takes half the loads of a scan_en net that the design repair left with more than 64
+export TOP_SCAN_EN_SPLIT_CELL = BUFx6f_ASAP7_75t_R
 # The track inputs' budgets leave no early margin, and the clock's derate over
 # the long insertion asks about 55 ps of hold at the FF corner. The registers
 # that capture them are clocked this much earlier at the SS corner, which the
