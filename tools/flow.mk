@@ -18,7 +18,11 @@ TILE_SDC := $(TILE_ROOT)/constraints/txp_tile_func.sdc $(TILE_ROOT)/constraints/
 
 # ORFS on laypnr. The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # Synthesis puts its netlist straight into the results folder, and -o keeps ORFS from running its own.
-TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4*
+# The weak xp cells stay barred, but for the delay cells HB3xp67 and HB4xp67, which give hold repair
+# 26 and 34 ps at FF in one cell, where BUFx2 and BUFx4 give 13 and 18 ps. HB1xp67 and HB2xp67 stay
+# barred: the repair took them for their area, one per 12 to 18 ps, and setup repair as small buffers.
+TILE_DONT_USE := *x1p*_ASAP7* $(foreach family,A2O1A1 AOI FILLER HA HB1 HB2 INV MAJI NAND NOR O2A1O1I OAI XNOR2 XOR2,$(family)*xp*_ASAP7*) \
+  SDF* ICG* *DFFHQx4*
 TILE_ORFS_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=$(TILE_VARIANT) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS='$(TILE_DONT_USE)'
@@ -49,7 +53,7 @@ TILE_STAGE_INPUTS = \
 	2_4_floorplan_pdn:$(TILE_SCRIPTS)/tile_pdn.tcl \
 	3_1_place_gp_skip_io:$(TILE_SCRIPTS)/slice_place.tcl,$(TILE_SCRIPTS)/scan_stitch.tcl \
 	3_2_place_iop:$(TILE_SCRIPTS)/tile_floorplan.tcl \
-	3_3_place_gp:$(TILE_SCRIPTS)/tile_checks.tcl \
+	3_3_place_gp:$(TILE_SCRIPTS)/tile_port_nets.tcl,$(TILE_SCRIPTS)/tile_global_place.tcl,$(TILE_SCRIPTS)/tile_checks.tcl \
 	3_4_place_resized:$(TILE_SCRIPTS)/tile_resize_checks.tcl,$(TILE_SCRIPTS)/slice_count.tcl \
 	3_5_place_dp:$(TILE_SCRIPTS)/slice_count.tcl
 
@@ -85,10 +89,13 @@ TILE_LOGS := $(TILE_BUILD)/logs/asap7/txp_tile/$(TILE_VARIANT)
 # Synthesis
 tile-synth: $(TILE_SYNTH)/txp_tile.v
 
-$(TILE_SYNTH)/txp_tile.v: $(TILE_RTL) $(TILE_SDC) $(TILE_ROOT)/tools/synth.tcl
+# The operators are built as in the synthesis of release 1.1, whose choices file is kept here, so that
+# a small change of the RTL leaves the MAC rows' logic as it was
+TILE_SYNTH_LIKE ?= $(TILE_ROOT)/tools/txp_tile_choices.txt
+$(TILE_SYNTH)/txp_tile.v: $(TILE_RTL) $(TILE_SDC) $(TILE_ROOT)/tools/synth.tcl $(TILE_SYNTH_LIKE)
 	@mkdir -p $(TILE_SYNTH)
 	@echo "tile: synthesis, log in $(TILE_SYNTH)/synth.log"
-	SYNTH_LIBS='$(TILE_SLOW_LIBS)' SYNTH_RTL='$(TILE_RTL)' gatesyn $(TILE_ROOT)/tools/synth.tcl \
+	SYNTH_LIBS='$(TILE_SLOW_LIBS)' SYNTH_RTL='$(TILE_RTL)' SYNTH_LIKE='$(TILE_SYNTH_LIKE)' gatesyn $(TILE_ROOT)/tools/synth.tcl \
 	  $(TILE_SYNTH) $(TILE_ROOT)/constraints/txp_tile_func.sdc $(TILE_PLATFORM) $(TILE_THREADS) \
 	  > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
 	@grep -E "FLOW-040|synth:" $(TILE_SYNTH)/synth.log

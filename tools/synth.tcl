@@ -30,7 +30,12 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 set scan_en_free 1
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort high -stages $output/stages
+# A choices file of an earlier run keeps its operators where the RTL is the same
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort high -stages $output/stages {*}$like
 
 # Write the netlist and the flow's constraints
 write_netlist $output/$top.v
@@ -41,6 +46,7 @@ close $constraints
 
 # Report size, paths and Vt mix
 report_results > $output/reports/results.txt
+report_choices > $output/reports/choices.txt
 report_cell_usage > $output/reports/cells.txt
 report_estimate > $output/reports/estimate.txt
 report_checks -path_count 20 > $output/reports/paths.txt
