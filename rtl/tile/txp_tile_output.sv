@@ -39,6 +39,8 @@ module txp_tile_output
   logic [16:0] side_last;
   logic [1:0][18:0] position_last;
   logic record_clk;
+  logic out_enable;
+  logic out_clk;
   logic [5:0] status;
 
   // Tag and position wait in copies that move on once a window, until the
@@ -127,9 +129,26 @@ module txp_tile_output
   always_ff @(posedge clk) begin
     if (!reset_n || !track_line[FINISH + 3]) begin
       out_valid <= 1'b0;
-      out_data <= '0;
     end else begin
       out_valid <= 1'b1;
+    end
+  end
+
+  // Clock the record register only to load a record and to clear it after,
+  // since it holds zero between records.
+  assign out_enable = !reset_n || track_line[FINISH + 3] || out_valid;
+
+  txp_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_enable),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!reset_n || !track_line[FINISH + 3]) begin
+      out_data <= '0;
+    end else begin
       out_data <= {status, record_tag, mask, record_variance[2], record_variance[1], record_variance[0],
                    record_position[1], face_phi};
     end
