@@ -27,6 +27,22 @@ report, review finding or failing test that asks for it.
        block; behaviour unchanged.
      - The bench's simulator reported a second writer of ``stage_data``
        beside an ``always_ff`` block, which SystemVerilog forbids.
+   * - 5f2910a
+     - The tile's input stage ANDs ``in_data`` with the window slot before
+       the port registers, so that the bus behind the pins holds low outside
+       the slot. The port registers capture only in the slot, so the outputs
+       are unchanged.
+     - The power baseline of release 1.1 (Power baseline of release 1.1,
+       The tile's in_data): the 336 input and 1,288 hold buffers on
+       ``in_data`` drew 12.5% of the tile's power, switching with every
+       track on the stream.
+   * - d630e73
+     - The tile's ``out_data`` register is clocked through a clock gate that
+       opens to load a record, to clear it one cycle later, and in reset. It
+       holds zero between records, so the outputs are unchanged.
+     - The power run of the layout at 23d0660 (Release 1.2, Recovery): the
+       144 registers, on the free clock, drew 0.198 mW of clock-pin power and
+       switched 0.006 mW, 2.1% of the tile.
 
 This document is the reference for the RTL, the reference model and the
 testbenches. Every number that verification needs is given here once. The
