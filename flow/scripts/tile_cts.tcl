@@ -31,6 +31,23 @@ while {$delays < 4 && ($low + $high) / 2.0 < $middle - 10 && $high + $step <= $w
 puts "tile_cts: $delays root delay buffers of $::env(TILE_CLOCK_ROOT_CELL)"
 report_insertion "tile_cts: root delayed,"
 
+# Delay the branches of the registers that only drive output ports by one root buffer. The tree hangs
+# them about at the tile's mean arrival, where the early output budget needs a hold buffer or two on
+# each bit, while their setup to the ports has most of the period to spare.
+set late 0
+foreach gate $::env(TILE_LATE_CLOCK_GATES) {
+  set inst [[ord::get_db_block] findInst $gate]
+  if {$inst eq "NULL"} {
+    utl::error FLW 783 "No clock gate $gate in the tile."
+  }
+  set buffer [insert_buffer -net [[[$inst findITerm GCLK] getNet] getName] -buffer_cell $::env(TILE_CLOCK_ROOT_CELL) \
+    -buffer_name clk_out_delay_$late -net_name clk_out_delay_$late]
+  set_dont_touch $buffer
+  incr late
+}
+estimate_parasitics -placement
+report_insertion "tile_cts: $late output branches delayed,"
+
 # Time the ports against the built tree, by the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc

@@ -28,6 +28,22 @@ foreach inst [$block getInsts] {
   }
 }
 set before [net_pins $block]
+
+# Remove the hold buffers that the check per corner found spare
+set trimmed 0
+if {[info exists ::env(ECO_TRIM_LIST)] && [file exists $::env(ECO_TRIM_LIST)]} {
+  set list [open $::env(ECO_TRIM_LIST)]
+  foreach name [split [string trim [read $list]] \n] {
+    if {$name eq ""} continue
+    if {[$block findInst $name] eq "NULL"} {
+      utl::error FLW 793 "No hold buffer $name to remove."
+    }
+    remove_buffers $name
+    incr trimmed
+  }
+  close $list
+}
+puts "tile_eco: $trimmed spare hold buffers removed"
 set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
@@ -36,8 +52,10 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires. Hold is aimed further by what the check per corner found short,
 # since this session's port budgets refer to another register than sign-off's.
 global_route -start_incremental
-set ::env(HOLD_SLACK_MARGIN) [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_HOLD_EXTRA)}]
-repair_timing_helper
+if {$::env(ECO_REPAIR)} {
+  set ::env(HOLD_SLACK_MARGIN) [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_HOLD_EXTRA)}]
+  repair_timing_helper
+}
 
 # Legalize with the untouched cells locked, so that only new and resized cells move
 foreach inst [$block getInsts] {

@@ -37,3 +37,35 @@ puts [format "tile_eco: %s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps; %d 
 set out [open $::env(ECO_ENDS) w]
 puts $out "$ends [expr {max(0.0, $hold_margin - $hold)}]"
 close $out
+
+# Take out the hold buffers that the extracted wires show to be spare: each one, slackest first, whose
+# path keeps the flow's hold aim without its delay. The repair pads at placement and global-route
+# estimates, and on the port paths it padded well beyond its aim. The repair round removes the
+# listed buffers and routes their nets again.
+if {[info exists ::env(ECO_TRIM_LIST)] && $::env(ECO_TRIM_LIST) ne ""} {
+  set keep $::env(HOLD_SLACK_MARGIN)
+  set candidates {}
+  foreach inst [get_cells hold*] {
+    if {![regexp {^(BUF|HB)} [get_property $inst ref_name]]} continue
+    set name [get_full_name $inst]
+    lappend candidates [list [get_property [get_pins $name/Y] slack_min] $name]
+  }
+  set trimmed {}
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    set name [lindex $entry 1]
+    set delay 0.0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property [get_pins $name/Y] arrival_min_$edge] -
+        [get_property [get_pins $name/A] arrival_min_$edge])}]
+    }
+    if {[get_property [get_pins $name/Y] slack_min] - $delay < $keep} continue
+    remove_buffers $name
+    lappend trimmed $name
+  }
+  set out [open $::env(ECO_TRIM_LIST) w]
+  puts -nonewline $out [join $trimmed \n]
+  close $out
+  puts [format "tile_eco: %s %d of %d hold buffers spare, hold WNS %.1f ps without them" $corner \
+    [llength $trimmed] [llength $candidates] [worst_slack -min]]
+}
+

@@ -61,6 +61,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export TILE_CLOCK_WINDOW = 200 240
 export TILE_CLOCK_ROOT_CELL = BUFx2_ASAP7_75t_L
+# Clock gates of registers that only drive output ports, whose branches the tree step delays
+export TILE_LATE_CLOCK_GATES = u_output.u_out_gate.u_icg
 export LAYER_PARASITICS_FILE = $(TILE_SCRIPTS)/tile_rc.tcl
 
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again
