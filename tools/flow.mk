@@ -141,27 +141,41 @@ tile-route: $(TILE_RESULTS)/1_2_yosys.v
 	$(TILE_ORFS) route
 	@grep -hE "^tile_route:" $(TILE_LOGS)/5_2_route.log
 
-# Timing repair on the routed tile where the extracted wires miss setup or the hold margin.
-# Each corner is checked in a session of its own, as sign-off times it, and a repair round is checked again.
+# Timing repair on the routed tile where the extracted wires miss setup or the hold margin, or where
+# the check at FF finds spare hold buffers. Each corner is checked in a session of its own, as
+# sign-off times it, and a repair round is checked again without looking for spare buffers.
+TILE_TRIM_LIST = $(TILE_RESULTS)/5_route_trim.txt
 tile_eco_corner = $(TILE_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/tile_eco_check.tcl RUN_LOG_NAME_STEM=5_4_tile_eco_check_$(1) \
-	  ECO_CORNER=$(1) ECO_LIBRARIES='$(2)' ECO_ENDS=$(TILE_RESULTS)/5_route_$(1).ends > /dev/null \
+	  ECO_CORNER=$(1) ECO_LIBRARIES='$(2)' ECO_ENDS=$(TILE_RESULTS)/5_route_$(1).ends ECO_TRIM_LIST='$(3)' > /dev/null \
 	  && grep -h "^tile_eco:" $(TILE_LOGS)/5_4_tile_eco_check_$(1).log
 tile_eco_check = $(call tile_eco_corner,ss,$(TILE_SLOW_LIBS)) && $(call tile_eco_corner,tt,$(TILE_TYPICAL_LIBS)) \
-	  && $(call tile_eco_corner,ff,$(TILE_FAST_LIBS))
+	  && $(call tile_eco_corner,ff,$(TILE_FAST_LIBS),$(1))
 tile_eco_ends = cat $(TILE_RESULTS)/5_route_ss.ends $(TILE_RESULTS)/5_route_tt.ends $(TILE_RESULTS)/5_route_ff.ends \
 	  | awk '{ends += $$1; if ($$2 > extra) extra = $$2} END {print ends + 0, extra + 0}'
 
+tile_eco_round = $(TILE_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/tile_eco.tcl RUN_LOG_NAME_STEM=5_4_tile_eco_$(1) \
+	    ECO_HOLD_EXTRA=$(2) ECO_REPAIR=$(3) ECO_TRIM_LIST='$(4)' > /dev/null \
+	    || { tail -20 $(TILE_LOGS)/5_4_tile_eco_$(1).log; exit 1; }; \
+	  grep -hE "^(tile_eco|slice_count):" $(TILE_LOGS)/5_4_tile_eco_$(1).log
+
+# The first round removes the spare hold buffers and repairs only where ends miss; a second round
+# repairs what the first one left
 define tile_eco
-	@$(tile_eco_check)
-	@set -- $$($(tile_eco_ends)); \
-	if [ "$$1" != 0 ]; then \
-	  echo "tile: $$1 ends to repair, hold aimed $$2 ps further"; \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/tile_eco.tcl RUN_LOG_NAME_STEM=5_4_tile_eco ECO_HOLD_EXTRA=$$2 > /dev/null \
-	    || { tail -20 $(TILE_LOGS)/5_4_tile_eco.log; exit 1; }; \
-	  grep -hE "^(tile_eco|slice_count):" $(TILE_LOGS)/5_4_tile_eco.log; \
-	  $(tile_eco_check) || exit 1; \
+	@rm -f $(TILE_TRIM_LIST)
+	@$(call tile_eco_check,$(TILE_TRIM_LIST))
+	@set -- $$($(tile_eco_ends)) $$(grep -c . $(TILE_TRIM_LIST)); \
+	if [ "$$1" != 0 ] || [ "$$3" != 0 ]; then \
+	  echo "tile: $$1 ends to repair, hold aimed $$2 ps further, $$3 spare hold buffers"; \
+	  $(call tile_eco_round,1,$$2,$$([ "$$1" != 0 ] && echo 1 || echo 0),$(TILE_TRIM_LIST)); \
+	  $(call tile_eco_check,) || exit 1; \
 	  set -- $$($(tile_eco_ends)); \
-	  if [ "$$1" != 0 ]; then echo "tile: the repair round left $$1 ends to repair"; exit 1; fi; \
+	  if [ "$$1" != 0 ]; then \
+	    echo "tile: $$1 ends to repair after the first round, hold aimed $$2 ps further"; \
+	    $(call tile_eco_round,2,$$2,1,); \
+	    $(call tile_eco_check,) || exit 1; \
+	    set -- $$($(tile_eco_ends)); \
+	    if [ "$$1" != 0 ]; then echo "tile: the repair rounds left $$1 ends to repair"; exit 1; fi; \
+	  fi; \
 	fi
 endef
 
