@@ -18,23 +18,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
-# The core takes the synthesized cells at 58% utilization once every register is a scan flop, twice as
-# tall as wide. The flow sizes the core from the netlist before the swap, which adds the difference of
-# SDFHx1 and DFFHQNx1 (0.0729 um2) to each register, so its utilization is scaled by the area before the
-# swap over the area after it. Margins of 0.27 um at the sides and 0.54 um at the top and bottom keep
-# the outer rails inside the die and the outline at 2:1.
+# The outline is frozen at 54.641 x 109.282 um, twice as tall as wide: the core that took the frozen
+# RTL's synthesized cells at 58% utilization once every register was a scan flop. Later RTL changes
+# fill it further and leave it in place. The core keeps margins of 0.27 um at the sides and 0.54 um at
+# the bottom, so that the outer rails stay inside the die.
 TILE_START_UTILIZATION = 58
-TILE_SCAN_AREA_STEP = 0.0729
-TILE_SIZE_FILE = $(TILE_ROOT)/build/txp_tile/synth/size.txt
-TILE_UTILIZATION := $(shell awk -v target=$(TILE_START_UTILIZATION) -v step=$(TILE_SCAN_AREA_STEP) \
-  '$$1 == "registers" {registers = $$2} $$1 == "area" {area = $$2} \
-   END {if (area > 0) printf "%.2f", target * area / (area + registers * step)}' $(TILE_SIZE_FILE) 2>/dev/null)
-# Before synthesis there is no size, and the floorplan stage stops without a utilization
-ifneq ($(TILE_UTILIZATION),)
-export CORE_UTILIZATION = $(TILE_UTILIZATION)
-endif
-export CORE_ASPECT_RATIO = 2
-export CORE_MARGIN = 0.54 0.54 0.27 0.27
+export DIE_AREA = 0 0 54.641 109.282
+export CORE_AREA = 0.27 0.54 54.371 108.742
 export POST_FLOORPLAN_TCL = $(TILE_SCRIPTS)/scan_swap.tcl
 export PDN_TCL = $(TILE_SCRIPTS)/tile_pdn.tcl
 export MIN_ROUTING_LAYER = M2
