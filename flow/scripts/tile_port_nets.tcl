@@ -1,8 +1,9 @@
-# Keep port buffers off in_data during global placement
+# Keep the placer off in_data until its gates stand at the pins
 
-# Mark the in_data nets dont_touch, so that neither the port buffers nor the
-# placer's timing repair put a cell between a pin and its isolation gate.
-# Global placement lifts the mark again once it is done.
+# Mark the in_data nets dont_touch, so that neither the flow's port buffering
+# nor the placer's timing repair put a cell between a pin and its isolation
+# gate. After global placement each pin gets its port buffer beside the gate,
+# and the mark is lifted.
 set block [ord::get_db_block]
 set port_nets {}
 foreach bterm [$block getBTerms] {

@@ -40,6 +40,7 @@ export SCAN_CHAINS = 0 1 2 3
 export PRE_IO_PLACEMENT_TCL = $(TILE_SCRIPTS)/tile_floorplan.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_port_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_global_place.tcl
+export TILE_PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export POST_RESIZE_TCL = $(TILE_SCRIPTS)/tile_resize_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/slice_count.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_SCRIPTS)/slice_count.tcl
