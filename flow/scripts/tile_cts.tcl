@@ -48,6 +48,30 @@ foreach gate $::env(TILE_LATE_CLOCK_GATES) {
 estimate_parasitics -placement
 report_insertion "tile_cts: $late output branches delayed,"
 
+# Give the registers that the tree left within 5 ps of the window's bottom at the slow corner a delay
+# buffer on their leaf net, since routing lowered the earliest arrival by up to 3 ps
+lassign $::env(TILE_CLOCK_WINDOW) window_low window_high
+set early {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
+  utl::redirectStringBegin
+  report_arrival -scene slow -digits 3 $pin
+  set text [utl::redirectStringEnd]
+  if {[regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> arrival_early arrival_late] &&
+      ($arrival_early + $arrival_late) / 2.0 < $window_low + 5} {
+    dict lappend early [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+}
+set lifted 0
+dict for {net pins} $early {
+  set buffer [insert_buffer -load_pins [get_pins $pins] -buffer_cell $::env(TILE_CLOCK_ROOT_CELL) \
+    -buffer_name clk_early_delay_$lifted -net_name clk_early_delay_$lifted]
+  set_dont_touch $buffer
+  incr lifted
+}
+estimate_parasitics -placement
+report_insertion "tile_cts: [llength [concat {*}[dict values $early]]] early registers on $lifted leaves delayed,"
+
 # Time the ports against the built tree, by the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
