@@ -52,9 +52,13 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires. Hold is aimed further by what the check per corner found short,
 # since this session's port budgets refer to another register than sign-off's.
 global_route -start_incremental
-if {$::env(ECO_REPAIR)} {
+# Where every corner meets the hold margin, only setup is repaired, because this session's hold
+# repair pads port paths that the check per corner finds met.
+if {$::env(ECO_REPAIR) && $::env(ECO_HOLD_EXTRA) > 0} {
   set ::env(HOLD_SLACK_MARGIN) [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_HOLD_EXTRA)}]
   repair_timing_helper
+} elseif {$::env(ECO_REPAIR)} {
+  repair_timing_helper -setup
 }
 
 # Legalize with the untouched cells locked, so that only new and resized cells move
