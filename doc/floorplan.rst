@@ -311,7 +311,11 @@ Power plan
 The top has an M8 and M9 mesh with its supply pins on M9. M6 and M7 straps
 take the mesh down to the tiles' M5 straps and to the spine, where M5 straps
 feed the M1 and M2 rails. Every layer has one VDD and one VSS strap in each
-10.8 um, 5.4 um apart.
+10.8 um, 5.4 um apart. One more VDD strap on M5, 0.54 um from the west edge,
+feeds the west ends of the spine rails, where the first VDD strap stands
+8.1 um in and the track ports' input buffers, hold buffers and port registers
+draw the most. Without it the rails' west ends dropped 1.53 % on VDD at
+release 1.2's first sign-off run, against the top's 1.5 %.
 
 .. list-table::
    :header-rows: 1
