@@ -243,6 +243,33 @@ bench-counters:
 	  echo "bench: counter boundaries pass"; else tail -5 $(BENCH_BUILD)/txp_top_counters.log; \
 	  echo "bench: counter boundaries FAIL"; exit 1; fi
 
+# Extreme track bench, on the RTL only, since it probes the tiles' flag registers by hierarchy and its bad
+# input forces the M04 flag of tile 5 low. EXTREMES_OPTIONS takes further options, such as
+# +define+TXP_MULTIPLIERS=6.
+EXTREMES_OPTIONS ?=
+EXTREMES_RUN = $(EXTREMES_OPTIONS) $(filter-out tb/txp_top_tb.sv,$(shell cat tb/txp_top_tb.f)) \
+  tests/extremes/txp_top_extremes_tb.sv --top txp_top_extremes_tb +seed=1 +period_ns=0.943
+EXTREMES_LOG = $(BENCH_BUILD)/txp_top_extremes
+EXTREMES_BAD_LOG = $(BENCH_BUILD)/txp_top_extremes_bad_flag
+
+.PHONY: bench-extremes bench-extremes-bad-input
+
+bench-extremes:
+	@mkdir -p $(BENCH_BUILD)
+	$(call sim_logged,$(EXTREMES_LOG),$(EXTREMES_RUN))
+	@if [ "$$(cat $(EXTREMES_LOG).status)" = 0 ] && [ "$$(tail -n 1 $(EXTREMES_LOG).log)" = "BENCH PASS" ]; then \
+	  echo "bench: extreme tracks pass"; else echo "bench: extreme tracks FAIL"; exit 1; fi
+
+# Pass only when the bench fails on a record of tile 5 with the M04 flag held low
+bench-extremes-bad-input:
+	@mkdir -p $(BENCH_BUILD)
+	$(call sim_logged,$(EXTREMES_BAD_LOG),+define+EXTREMES_BAD_FLAG $(EXTREMES_RUN))
+	test "$$(cat $(EXTREMES_BAD_LOG).status)" != 0
+	grep -q "extremes target row [01] core cycle [0-9]*: rec0 of the track transferred at [0-9]* to tile 5$$" \
+	  $(EXTREMES_BAD_LOG).log
+	grep -q "^BENCH FAIL" $(EXTREMES_BAD_LOG).log
+	@echo "bench-extremes-bad-input: the M04 flag of tile 5 held low was caught by a record mismatch"
+
 # Input isolation of the tile's input stage: the bus behind the pins holds still outside the slot
 
 ISOLATION_BUILD = $(CHECKS_BUILD)/isolation
