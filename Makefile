@@ -15,7 +15,7 @@ include tools/sim.mk
   signoff signoff-tile signoff-top
 
 help:
-	@echo "make test        model self-checks, vectors, benches at 6, 8 and 10 multipliers, four-state reset check, input isolation"
+	@echo "make test        model self-checks, vectors, benches at 6, 8 and 10 multipliers, extreme track bench, four-state reset check, input isolation"
 	@echo "make ci          what continuous integration runs"
 	@echo "make tile-final  the tile to GDS and its views"
 	@echo "make top-final   the top to GDS"
@@ -29,7 +29,7 @@ model:
 vectors:
 	$(PYTHON) model/gen_vectors.py --check
 
-test: model vectors bench-multipliers bench-counters fourstate isolation
+test: model vectors bench-multipliers bench-counters bench-extremes fourstate isolation
 
 # Sign-off checks that need only the sources; coverage since the RTL freeze
 signoff-ci:
@@ -62,8 +62,8 @@ check-tests: tile-place top-place tile-final
 	sh tests/slvt/bad_share.sh build/txp_tile/place/txp_tile.def
 	sh tests/drc/bad_windows.sh
 	sh tests/power/bad_table.sh
-	$(MAKE) --no-print-directory fourstate-bad-input isolation-bad-input tile-slice-test scanflush-tile-bad-input \
-	  scanflush-description-bad-input
+	$(MAKE) --no-print-directory fourstate-bad-input isolation-bad-input bench-extremes-bad-input tile-slice-test \
+	  scanflush-tile-bad-input scanflush-description-bad-input
 
 ci: test signoff-ci tile-ci tile-equiv early floorplan-check slvt-check scanflush-tile check-tests
 
