@@ -170,3 +170,23 @@ something has a record beside this file.
      - tile 499, top 985 (derated capacity only)
      - 0
      - tile 3,836, top 2,225
+   * - recovery-1.2
+     - tile, and top where marked
+     - working trees from 1b802d4 to 6411a36
+     - tile from synthesis to the routed and extracted tile for each change, sign-off's power run on some (see the record)
+     - tile +15.5 to +44.3 (check per corner)
+     - 0
+     - tile +6.7 to +11.5 (check per corner)
+     - read on the kept layout only (779)
+     - not run
+     - tile 3,756 to 3,803
+   * - release-1.2
+     - tile and top
+     - e3aec27
+     - both levels rebuilt from an empty build folder to GDS, ``make signoff`` with ``--record`` (SIGNOFF PASS at both levels, own checks pass)
+     - tile +50.9, top +31.9 (sign-off)
+     - 0
+     - tile +8.4, top +8.4 (sign-off)
+     - tile 779, top 330 (derated capacity only)
+     - 0
+     - tile 3,758, top 2,234
