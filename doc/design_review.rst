@@ -202,6 +202,79 @@ five more cases.
        reset). The benches on the netlists from random initial states at
        sign-off.
 
+Recovery review
+---------------
+
+The records of release 1.1 were read again for power and area before the
+recovery of release 1.2. Each finding below comes from those records or from
+a run of the recovery, and the release 1.2 run closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-11
+     - medium
+     - The tile's early port budgets (-40 ps in, -65 ps out) took away a
+       90 ps spread across the tile's edge, but the built tree spreads
+       36.1 ps at SS and 34.3 ps at FF, so each tile padded about 50 ps of
+       hold that the tree does not need: 2,331 hold buffers in 23,804 cells.
+     - Early budgets of -20 ps and -35 ps from the offsets of the built tree
+       at SS and FF with the derates and a 15 ps guard band (Tile port
+       budgets). The insertion check fails above the offsets that the budgets
+       assume.
+     - Release 1.2 run: ``make top-insertion`` within its offset limits at SS
+       and FF, and flat timing in both modes; ``make
+       top-insertion-bad-input`` fails as it must.
+   * - DR-12
+     - medium
+     - The four tiles on each half-bus saw ``in_data`` change with every
+       track on their stream, though each takes one track in eight; the
+       input and hold buffers on ``in_data`` drew 12.5% of the tile.
+     - The bus is held at zero behind a port buffer at each pin outside the
+       capture slot (5f2910a).
+     - The input isolation test in ``make test`` and its bad input; the locked
+       benches at 6, 8 and 10 multipliers; the tile's power in the release
+       1.2 run.
+   * - DR-13
+     - low
+     - The 144 ``out_data`` registers ran on the free clock while they hold
+       zero between records, 2.1% of the tile's power.
+     - A clock gate that opens to load, to clear and in reset (d630e73).
+     - The locked benches; the tile's power in the release 1.2 run.
+   * - DR-14
+     - medium
+     - The tile's core was sized from each build's synthesized area, so any
+       RTL change after the freeze moved the frozen outline: 6,025.8 um2
+       against the specification's 5,972 um2.
+     - The floorplan takes the frozen die and core (681bbfb).
+     - Tile sign-off's goals in the release 1.2 run (5,971.3 um2).
+   * - DR-15
+     - low
+     - The flow's hold repair, at estimates and with both corners in one
+       session, padded the port paths far beyond its aim: at FF on the routed
+       tile 329 of 336 ``in_data`` bits held 15 to 65 ps against 10 ps.
+     - Hold buffers that the routed tile at FF shows to be spare are removed
+       and their nets routed again, and a repair round repairs setup alone
+       where every corner meets hold (377fa7d, 6411a36).
+     - Release 1.2 run: hold at FF at both sign-offs and in flat timing.
+   * - DR-16
+     - low
+     - The tile's hottest tenth of 5 um squares lies along the pin edge, where
+       the port registers and hold buffers filled the rows: 29.8% of the
+       power on 4.3% of the decap.
+     - The sites that the removed hold buffers free take decap, which the
+       flow places after global routing in every free site it can.
+     - ``make decap-budget`` in the release 1.2 run: the densest tenth draws
+       28.0% of the power and holds 4.5% of the decap. Open: the two
+       hottest squares, on the pin edge, still hold none, since the port
+       buffers and isolation gates fill the rows there.
+
 Open after sign-off
 -------------------
 
@@ -222,7 +295,15 @@ Open after sign-off
        ``make test``, preloads the counters by a hierarchical force and does
        catch it, but sign-off's mutant runs use a flattened netlist that it
        cannot address.
+   * - top mutant 31 (release 1.2)
+     - Tile 5's result flag 7 held at 0. The top's workload raises no flag of
+       result 7 in tile 5, so no top bench run sees the flag.
+     - Survives the top's sign-off mutant check (29 of 30 caught, against a
+       bar of 26). The tile's sign-off catches every result-flag mutant of the
+       tile. The extreme track bench (``make bench-extremes``, 9912975)
+       catches it on the RTL by a record mismatch, but sign-off's mutant runs
+       use a flattened netlist that it cannot address.
    * - DR-9
      - Global route overflow against the derated capacity.
-     - Tile 499 and top 985 tracks at release 1.1 (386 at 1.0), listed as
-       pending with the attempts in the run records.
+     - Tile 779 and top 330 tracks at release 1.2 (499 and 985 at 1.1, top
+       386 at 1.0), listed as pending with the attempts in the run records.

@@ -386,8 +386,8 @@ about 13 um of strap. One point at the bump's centre puts all of that current
 into one node and adds a spreading drop in M9 that the bump does not have,
 while the five points stay inside the pad.
 
-The drop is taken at the workload's power of both levels, 167.7 mW at the TT
-corner in the ``func`` mode, of which the sixteen tiles draw 161.9 mW, on a
+The drop is taken at the workload's power of both levels, 150.4 mW at the TT
+corner in the ``func`` mode, of which the sixteen tiles draw 144.6 mW, on a
 0.7 V supply. The tile's figure is its own sign-off, fed over its M5 pins.
 
 .. list-table::
@@ -397,36 +397,38 @@ corner in the ``func`` mode, of which the sixteen tiles draw 161.9 mW, on a
      - VDD
      - VSS
    * - top, five points on each covered strap (350 a rail)
-     - 1.32 % (9.2 mV)
-     - 1.06 % (7.4 mV)
-   * - top, the centre point alone (70 a rail)
+     - 0.90 % (6.3 mV)
+     - 1.11 % (7.8 mV)
+   * - tile
+     - 0.17 % (1.2 mV)
+     - 0.17 % (1.2 mV)
+   * - top and tile, five points
+     - 1.07 %
+     - 1.28 %
+   * - top, the centre point alone (70 a rail), release 1.1
      - 1.70 % (11.9 mV)
      - 1.54 % (10.8 mV)
-   * - tile
-     - 0.20 % (1.4 mV)
-     - 0.19 % (1.3 mV)
-   * - top and tile, five points
-     - 1.51 %
-     - 1.25 %
-   * - top and tile, centre point alone
+   * - top and tile, centre point alone, release 1.1
      - 1.90 %
      - 1.73 %
 
 The sums add the worst point of each level, which need not lie in the same
 place, so they bound the drop from above. With the five-point feed both rails
-stay within the top's 1.5 % and the 2 % in all. With a single point under each
-strap the top exceeds its own 1.5 % on both rails, although the sum still
-stays within 2 %. The figure therefore depends on how the bumps meet the
-straps, and you must check the chip's bump map against these points before
-you rely on it.
+stay within the top's 1.5 % and the 2 % in all. At release 1.1, with a single
+point under each strap, the top exceeded its own 1.5 % on both rails, although
+the sum still stayed within 2 %. The figure therefore depends on how the bumps
+meet the straps, and you must check the chip's bump map against these points
+before you rely on it.
 
 The five-point figures come from the whole sign-off runs of both levels in
-the release 1.1 run at commit 4091fca. The centre-point figures come from a
-run of the ``ir`` check alone on the same layout, with a copy of the top's
+the release 1.2 run at commit e3aec27, whose top has the west-edge VDD strap.
+The worst top points lie at the west end of the spine (VSS) and under the
+spine's clock branches (VDD). The centre-point figures come from a run of the
+``ir`` check alone on the release 1.1 layout, with a copy of the top's
 sign-off configuration whose sources keep only the middle one of each five
-points (its ``include`` given as the absolute path of the limits file). At
-release 1.0 the same runs gave 1.01 % and 1.06 % with five points and 1.70 %
-and 1.56 % with one::
+points (its ``include`` given as the absolute path of the limits file). That
+run was not repeated on the release 1.2 layout. At release 1.0 the same runs
+gave 1.01 % and 1.06 % with five points and 1.70 % and 1.56 % with one::
 
   signoff run txp_top_onepoint.toml --only ir --out ir_one
 
@@ -549,7 +551,7 @@ Where the current is drawn
 
 ``make decap-budget`` reads each level's routed DEF and the power of each cell
 from its sign-off run, and weighs the decap within 5 um of each cell by that
-cell's power. The figures below are from the release 1.1 run.
+cell's power. The figures below are from the release 1.2 run.
 
 .. list-table:: Share of the power and decap within 5 um, power-weighted, against the level's mean
    :header-rows: 1
@@ -560,51 +562,52 @@ cell's power. The figures below are from the release 1.1 run.
      - Top, share of power
      - Top, decap near it
    * - clock tree (drivers of clock nets)
-     - 13.5 %
-     - 0.78
-     - 21.9 %
-     - 0.99
+     - 14.4 %
+     - 0.74
+     - 21.7 %
+     - 1.14
    * - flip-flops and clock gates
-     - 31.4 %
-     - 0.70
-     - 36.7 %
-     - 1.06
+     - 32.8 %
+     - 0.69
+     - 37.5 %
+     - 1.12
    * - buffers and inverters off the clock
-     - 30.6 %
-     - 0.73
-     - 35.6 %
-     - 1.25
-   * - other logic
-     - 24.5 %
+     - 22.0 %
      - 0.92
-     - 5.8 %
-     - 0.94
+     - 35.4 %
+     - 1.14
+   * - other logic
+     - 30.7 %
+     - 0.88
+     - 5.4 %
+     - 0.99
    * - all cells
-     - 10.12 mW
-     - 0.77
-     - 5.94 mW
-     - 1.11
+     - 9.035 mW
+     - 0.81
+     - 5.847 mW
+     - 1.13
 
-At the top the decap sits where the current is drawn: every group sees 0.94
-to 1.25 times the spine's mean density near it, and the buffers off the
-clock, mostly repeaters of the broadcast buses, see the most. The top's own cells drew 5.94 mW in the 1.1 run, so
-its 112 pF is 9.8 times their switched capacitance, and the droop bound is
-65 mV.
+At the top the decap sits where the current is drawn: every group sees 0.99
+to 1.14 times the spine's mean density near it. The top's own cells drew
+5.85 mW in the 1.2 run, so its 112 pF is 10.0 times their switched
+capacitance, and the droop bound is 64 mV.
 
 In the tile the decap sits beside the current rather than among it. The cells
 that draw the most are packed where the rows have the least room, so every
 group sees less than the tile's mean density. In 5 um squares ranked by power
-per area, the densest tenth draws 29.8 % of the tile's power and holds 4.3 % of
-its decap, and seven squares with 6.4 % of the power hold none. The five
-hottest of those lie along the pin edge (y under 5 um), where the port
-registers and their hold buffers fill the rows. The drop map that guides the
-placement assumes one activity for every net, so it does not weigh the cells
-by the workload's activity. Reserving free sites in those rows for
-decap would take cell padding or a placement density screen there. That was
-not tried, because the outline is fixed and the rows are already the tile's
-fullest. At the top, the densest tenth of the squares draws 55.5 % of the
-power and holds 10.0 % of the decap, and the squares with no decap draw
-10.9 %.
+per area, the densest tenth draws 28.0 % of the tile's power and holds 4.5 % of
+its decap (29.8 % and 4.3 % at release 1.1), and two squares with 2.2 % of the
+power hold none (seven with 6.4 % at release 1.1). Both lie on the pin edge (y
+under 5 um, x 10 to 20 um). The flow gives decap every free site that it
+finds after global routing, so the sites that the removed hold buffers freed
+took decap wherever they lay. Along the pin edge they were taken first by the
+port buffers and isolation gates of ``in_data``, which fill the six rows
+there. Reserving free sites in those rows for decap would take cell padding or
+a placement density screen, which was not tried, because the outline is fixed
+and the rows are already the tile's fullest. At the top, the densest tenth of
+the squares draws 53.5 % of the power and holds 7.3 % of the decap (55.5 %
+and 10.0 % at release 1.1), and the 110 squares with no decap draw 8.3 % of
+the power.
 
 What is not analysed
 ^^^^^^^^^^^^^^^^^^^^

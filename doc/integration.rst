@@ -9,10 +9,12 @@ and runs its core at 943 ps. These notes tell you what you receive and what
 the block needs from the chip around it. The ports, registers and protocols are
 in the Mulhouse-TXP interface document.
 
-Every figure below names the commit of the run that measured it. Release 1.1
-(commit 4091fca) rebuilt both levels from a clean clone with decap cells placed
-before detailed routing. The tile routes as in release 1.0, and the top was
-placed and routed again on the tile's new views. Figures of release 1.0 (commit
+Every figure below names the commit of the run that measured it. Release 1.2
+(commit e3aec27) rebuilt both levels from a clean clone after a power and area
+recovery: the tile's early port budgets follow from the built clock tree, the
+tile holds ``in_data`` still behind its pins outside the capture slot, and the
+top has one more VDD strap at its west edge. Figures of release 1.1 (commit
+4091fca) are marked as such. Figures of release 1.0 (commit
 56a2b3b, whose layouts were first signed off at 71ae74f and 32a8ff5) are marked
 as such.
 
@@ -22,7 +24,7 @@ Views
 ``make handoff`` builds both levels from a clean checkout where they are
 missing and collects their views in ``build/handoff``, in one folder for each
 level. ``build/handoff/SHA256SUMS`` holds the SHA-256 checksum of every file.
-The hand-off of release 1.1 (commit 4091fca) passed the view check, in which
+The hand-off of release 1.2 (commit e3aec27) passed the view check, in which
 the pins of every LEF and Liberty view agree with the ports of that level's
 netlist (534 port bits on the tile and 1,045 on the top).
 
@@ -63,7 +65,7 @@ Each Liberty view is written from the routed level with its extracted
 parasitics, one corner to a session, from the ``func`` constraints without
 their driving cells. The top's views take the tile's view of the same corner.
 Every clock arc includes the block's own clock insertion. In the top's SS view
-of commit 4091fca, for example, ``trk0_data[0]`` has a setup of about -220 ps
+of commit e3aec27, for example, ``trk0_data[0]`` has a setup of about -220 ps
 and a hold of about +370 ps against the edge at the ``clk`` port, so a track
 input may settle as late as 220 ps after the capturing edge and must be held
 until 370 ps after it. A launching register whose own clock arrives in the
@@ -125,7 +127,7 @@ clocked early. Their input budgets leave no early margin, and the 5% derate on
 the long insertion would otherwise ask for about 55 ps of hold at FF. The tree
 aims them up to 45 ps early at SS, but no nearer than 45 ps to the start of
 the register window on its estimated wires. Once routed they arrive about
-17 ps before the mean (sign-off's port skew at commit 4091fca, against a limit
+18 ps before the mean (sign-off's port skew at commit e3aec27, against a limit
 of 47 ps).
 
 Each tile builds its own tree from its ``clk`` pin, of SLVT buffers, with its
@@ -138,35 +140,35 @@ their pin, and every register of both levels at 490 to 580 ps. The
 specification allows at most 590 ps of insertion and 100 ps of spread, at SS
 and at FF.
 
-.. list-table:: Insertion from the ``clk`` port, measured flat on the final netlists and parasitics of both levels (commit 4091fca)
+.. list-table:: Insertion from the ``clk`` port, measured flat on the final netlists and parasitics of both levels (commit e3aec27)
    :header-rows: 1
 
    * - Clock pins
      - SS
      - FF
    * - tile ``clk`` pins
-     - 302.4 to 305.1 ps
-     - 200.2 to 202.2 ps
+     - 295.8 to 300.5 ps
+     - 195.9 to 199.0 ps
    * - tile registers, behind their tile pin
-     - 215.7 to 236.1 ps
-     - 130.6 to 145.5 ps
+     - 200.5 to 235.6 ps
+     - 127.8 to 150.9 ps
    * - top registers
-     - 505.0 to 540.4 ps, mean 520.9 ps
-     - 313.4 to 334.8 ps, mean 324.0 ps
+     - 494.6 to 530.9 ps, mean 513.3 ps
+     - 307.7 to 329.9 ps, mean 320.0 ps
    * - tile registers
-     - 518.2 to 541.1 ps, mean 528.5 ps
-     - 330.8 to 347.6 ps, mean 337.9 ps
+     - 496.3 to 536.2 ps, mean 514.2 ps
+     - 323.6 to 349.9 ps, mean 333.6 ps
    * - every register
-     - 505.0 to 541.1 ps, mean 528.3 ps, spread 36.1 ps
-     - 313.4 to 347.6 ps, mean 337.4 ps, spread 34.3 ps
+     - 494.6 to 536.2 ps, mean 514.2 ps, spread 41.5 ps
+     - 307.7 to 349.9 ps, mean 333.2 ps, spread 42.2 ps
 
 Balancing the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the mean arrival of the core clock at the block's
-registers. Sign-off puts that mean 531 ps after the edge at the ``clk`` port at
-SS, 406 ps at TT and 334 ps at FF (commit 4091fca), and the block's port
-registers lie within 17 ps, 14 ps and 12 ps of it. The budgets assume that the
+registers. Sign-off puts that mean 521 ps after the edge at the ``clk`` port at
+SS, 398 ps at TT and 327 ps at FF (commit e3aec27), and the block's port
+registers lie within 18 ps of it. The budgets assume that the
 registers on the other side of each port are clocked at the same mean arrival.
 Clock the registers of the track finder and the correlator that drive or take
 these ports within the block's register window, 490 to 580 ps after the edge at
@@ -175,8 +177,8 @@ a neighbour's registers are clocked earlier or later, move the difference
 between the two mean arrivals into that neighbour's own budget.
 
 The ring clock has a tree of its own, built from its port on the north edge.
-Its registers see the edge 179 ps after the ``ring_clk`` port at SS, 127 ps at
-TT and 99 ps at FF (means, sign-off at commit 4091fca), and the ring port
+Its registers see the edge 178 ps after the ``ring_clk`` port at SS, 126 ps at
+TT and 97 ps at FF (means, sign-off at commit e3aec27), and the ring port
 registers lie within 1.1 ps of that mean. The ring budgets count from it. They
 are 8 ns long, so the neighbouring ring nodes need only move any difference in
 mean arrival into their own budget.
@@ -397,7 +399,7 @@ Top chain c, for c = 0 to 15, runs through tile c, whose four chains it joins
 in the order 0, 1, 2, 3. The ASAP7 scan flip-flops have only an inverting
 output, so a chain can invert the data between its ``scan_in`` and
 ``scan_out``. The lengths and polarities below are those of the scan flush on
-the final netlists (both levels at commit 4091fca). The scan
+the final netlists (both levels at commit e3aec27). The scan
 chain description files list every chain's cells in order.
 
 .. list-table::
@@ -493,12 +495,13 @@ every 10.8 um, 5.4 um apart, and no signal wire.
 Connect the chip's grid to the top's M9 straps, which are the block's supply
 pins in its LEF view. They run the whole height of the die, with VDD straps
 centred at x = 8.1 + 10.8k um and VSS straps at x = 2.7 + 10.8k um from the
-block's west edge.
+block's west edge. Inside the block one more VDD strap on M5, 0.54 um from the
+west edge, feeds the west ends of the spine rails.
 
 The specification allows a static drop of 2% of the supply on each rail, 0.5%
 in the tile and 1.5% at the top. The drop of the chip's grid up to the M9
-straps comes on top of that. Sign-off gives 1.32% (9.2 mV) on VDD and 1.06%
-(7.4 mV) on VSS at the top and 0.20% in the tile (commit 4091fca).
+straps comes on top of that. Sign-off gives 0.90% (6.3 mV) on VDD and 1.11%
+(7.8 mV) on VSS at the top and 0.17% in the tile (commit e3aec27).
 
 The top's figure rests on a supply model of the project's own choosing. It
 takes the chip's bumps as 16 um pads on a 50 um grid for each rail, with the
@@ -508,22 +511,24 @@ rail). The chip must therefore provide a 16 um bump of each rail every 50 um,
 VDD at (25 + 50i, 25 + 50j) um from the block's south-west corner and VSS offset
 by 25 um in x and y, each touching the straps of its net along about 13 um, or
 a feed that is at least as good. With one feed point at each bump's centre the
-top reads 1.70% on VDD and 1.54% on VSS, over its 1.5% share, and 1.90% and
-1.73% with the tile's drop added, still within 2% for each rail (commit
-4091fca; the floorplan document, section Power plan, gives the runs).
+top of release 1.1 read 1.70% on VDD and 1.54% on VSS, over its 1.5% share,
+and 1.90% and 1.73% with the tile's drop added, still within 2% for each rail
+(commit 4091fca; the floorplan document, section Power plan, gives the runs).
+That run was not repeated at release 1.2.
 
-The block draws 167.8 mW (sign-off's power check at commit 4091fca). The
+The block draws 150.4 mW (sign-off's power check at commit e3aec27; 167.8 mW
+at release 1.1). The
 figure is taken in the ``func`` mode at the TT corner, on the top testbench's
 workload run, which keeps both streams at full rate (2,000 tracks per 1,000
 cycles) after loading the tables over the ring, with both clocks at their
 functional periods and the final netlist's activity over 5,823 ns. Each of the
-sixteen tiles counts with 10.12 mW, the power of the tile's own sign-off run
-(its random-track run at full rate, ``func`` mode, TT), which makes 161.9 mW,
-and the top's own cells draw the other 5.9 mW. The activity comes from a
+sixteen tiles counts with 9.04 mW, the power of the tile's own sign-off run
+(its random-track run at full rate, ``func`` mode, TT), which makes 144.6 mW,
+and the top's own cells draw the other 5.8 mW. The activity comes from a
 simulation without cell delays, so glitch power is not counted.
 
-Each tile holds 24.9 pF of decap cells and the top's spine 112 pF, 510 pF in
-all, against the 323 pF that the block switches in each cycle at the workload
+Each tile holds 25.7 pF of decap cells and the top's spine 112 pF, 523 pF in
+all, against the 289 pF that the block switches in each cycle at the workload
 (its power over V\ :sup:`2` f). The floorplan document's Decoupling section
 gives the budget, the capacitance of each cell and where the cells sit. No
 dynamic drop analysis was run, so the chip must provide the rest of the
@@ -546,41 +551,41 @@ SS and hold at FF unless marked.
      - Top
      - Commit
    * - setup and hold WNS, sign-off
-     - +39.1 ps, +6.3 ps
-     - +40.7 ps, +11.0 ps
-     - 4091fca
+     - +50.9 ps, +8.4 ps
+     - +31.9 ps, +8.4 ps
+     - e3aec27
    * - flat timing of both levels, ``func`` mode
      -
-     - setup +25.8 ps, hold +6.6 ps
-     - 4091fca
+     - setup +23.2 ps, hold +7.4 ps
+     - e3aec27
    * - flat timing of both levels, ``shift`` mode
      -
-     - setup +189.9 ps, hold +6.6 ps
-     - 4091fca
+     - setup +293.5 ps, hold +7.4 ps
+     - e3aec27
    * - throughput and latency, workload run
      -
      - 2,000 tracks per 1,000 cycles, 28 cycles with no spread
-     - 4091fca
+     - e3aec27
    * - outline
      - 54.641 x 109.282 um
      - 467.208 x 269.46 um
-     - 4091fca
+     - e3aec27
    * - routed cells
-     - 23,796
-     - 17,048, besides the tiles
-     - 4091fca
+     - 22,938
+     - 17,045, besides the tiles
+     - e3aec27
    * - DRC, LVS and detailed routing
      - clean
      - clean
-     - 4091fca
+     - e3aec27
    * - global routing over the router's derated capacity
-     - 499 tracks
-     - 985 tracks
-     - 4091fca
+     - 779 tracks
+     - 330 tracks
+     - e3aec27
    * - mutants caught, all and control
      - every one
-     - 30 of 30, 19 of 20
-     - 4091fca
+     - 29 of 30, 19 of 20
+     - e3aec27
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

@@ -159,6 +159,22 @@ allow, which is the measured offset plus the guard band.
      - 69 ps
      - 42 ps
 
+The layout of release 1.2, whose tree was built on the new budgets, gives these
+offsets (release 1.2 run, ``make top-insertion``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - SS
+     - FF
+   * - tile inputs
+     - 69.3 ps
+     - 54.9 ps
+   * - tile outputs
+     - 54.4 ps
+     - 24.1 ps
+
 ``make top-insertion-bad-input`` runs the check with limits of 10 ps, which
 must fail. Flat timing in both modes (``make top-flat``) stays the judge of the
 real paths across the edge.
