@@ -208,6 +208,65 @@ the count moved by 130 to 170 cells (the HB4xp67 and 15 ps rows against the
 row they changed), so what is left lies within that spread and no further setting
 was tried for it.
 
+Release 1.2 against the baseline
+--------------------------------
+
+The release 1.2 run (e3aec27) gives the tile's power by the groups of the
+baseline, from ``make power-breakdown`` on the same kind of run:
+
+.. list-table:: Tile power by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.1 cells
+     - 1.1 power
+     - 1.2 cells
+     - 1.2 power
+   * - clock tree
+     - 589
+     - 1.369
+     - 580
+     - 1.302
+   * - flip-flops and clock gates
+     - 4,858
+     - 3.174
+     - 4,859
+     - 2.966
+   * - hold buffers
+     - 2,331
+     - 0.689
+     - 973
+     - 0.066
+   * - repeaters
+     - 1,520
+     - 0.930
+     - 1,615
+     - 0.997
+   * - port buffers
+     - 533
+     - 0.735
+     - 533
+     - 0.184
+   * - other logic
+     - 13,973
+     - 3.220
+     - 14,378
+     - 3.522
+   * - tile
+     -
+     - 10.116
+     -
+     - 9.035
+
+The buffers on ``in_data`` fell from 1.262 mW to 0.134 mW, and the 336 port
+buffers there now drive only the short wire to their isolation gate. Other
+logic holds the 336 isolation gates. The group counts by name (``hold*``)
+give 973 hold buffers, and the cell count of the first table, which also takes
+the HB cells that the repair sized from other buffers, gives 974. Of those,
+504 sit on scan links between flip-flops of different clock branches, 306 on
+the ``in_data`` paths behind the isolation gates, 70 before outputs (mostly
+``scan_out``) and the rest behind the table and scan inputs.
+
 Not tried
 ---------
 
