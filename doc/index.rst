@@ -25,3 +25,4 @@ coefficient tables and reads the counters.
    integration
    release-1.0
    release-1.1
+   release-1.2

@@ -174,3 +174,78 @@ tile rows, where the tiles' insides are the tile's own layout, which its twelve
 seeds read in full. The other 815 windows of the top were not read. Seeds 1
 and 2 took 4,471 s and 4,539 s each with three threads, so reading every
 window of the top was not attempted.
+
+Release 1.2
+-----------
+
+The top of release 1.2 (commit e3aec27) was checked again with seeds 1 to 9,
+each in an ``--only drc`` run of its own, on a build of the release commit in
+the working checkout whose DEF files are byte for byte those of the release
+run and whose GDS files hold the same shapes (KLayout's layout comparison).
+Seed 0 is the release run's own drc. Seeds 1 to 6 ran with two threads each
+(4,957 to 5,128 s), seeds 7 to 9 with three (3,417 to 3,466 s). Every run
+passed with no judged marker, and 185,716 to 196,383 markers of the 14 rules
+that stock blocks break too. The ten seeds read 823 of the top's 1,269
+windows and 227 of the 235 that touch the spine rows (y = 109.8 to 159.7 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - spine windows read
+     - 165
+     - 175
+     - 166
+     - 165
+     - 154
+     - 166
+     - 161
+     - 164
+     - 170
+     - 168
+   * - new spine windows
+     - 165
+     - 37
+     - 8
+     - 6
+     - 2
+     - 6
+     - 0
+     - 2
+     - 1
+     - 0
+   * - spine windows read so far
+     - 165
+     - 202
+     - 210
+     - 216
+     - 218
+     - 224
+     - 224
+     - 226
+     - 227
+     - 227
+
+Eight spine windows were not read: six in the spine's middle row (y = 129.7
+to 139.7 um) at columns 7, 8, 16, 31, 33 and 36, and two at column 44 in the
+outer rows, counting from column 0 at the west edge, each 9.94 um wide. The draw favours
+windows with more wires, and these hold few, so the last seeds added one new
+window or none each. Further seeds were not run, at about an hour each. The
+first seed that read each spine window, from north to south, west to east
+(``-`` not read)::
+
+     149.7- 159.7  0 0 0 0 1 0 0 0 0 0 2 0 0 0 0 0 0 1 0 0 0 3 0 0 0 0 0 0 2 1 0 0 0 1 0 1 0 0 0 0 0 0 0 0 - 1 1
+     139.7- 149.7  0 0 0 1 0 1 0 0 1 0 0 0 0 3 0 2 0 0 0 0 0 0 0 0 0 0 0 0 0 5 0 0 0 0 0 0 0 0 0 0 0 5 3 1 0 0 0
+     129.7- 139.7  0 0 2 1 0 2 2 - - 0 0 0 5 8 4 5 - 1 0 0 0 0 0 0 0 0 0 0 0 1 2 - 1 - 5 1 - 7 1 2 7 0 1 5 0 0 0
+     119.8- 129.7  0 1 1 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 1 0 0 0 1 0 1 0 1 4 1 1 0 0 0
+     109.8- 119.8  0 1 0 0 1 0 0 0 0 0 3 0 1 0 0 0 0 1 0 0 0 1 0 0 0 0 0 0 1 1 0 0 1 0 0 0 0 0 0 1 1 0 1 3 - 3 0

@@ -13,94 +13,135 @@ the register ring that loads the coefficient tables and reads the counters.
 
 <img src="runs/txp_top.png" alt="txp_top layout" width="480"> <img src="runs/txp_tile.png" alt="txp_tile layout" width="120">
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 4091fca. At that commit one
+Release 1.2 is commit e3aec27. At that commit one
 `make signoff SIGNOFF_ARGS=--record`, in a clean clone with an empty build
 folder and an empty home folder, rebuilt both levels from the RTL to GDS, ran
-every check in 53 min 2 s and gave **SIGNOFF PASS txp_tile** (27 passed) and
-**SIGNOFF PASS txp_top** (29 passed) against the locked limits. The project's
-own checks in the same run pass, and the hand-off package was built and its
-view pins checked. `signoff run --release` at the same commit also gave
-SIGNOFF PASS at both levels. The global route overflow stays open in the
-project's own `signoff/pending` (see below). The release notes are in [doc/release-1.1.rst](doc/release-1.1.rst),
-the run's record in [runs/release-1.1.rst](runs/release-1.1.rst), and the
-sign-off excerpts in [runs/txp_tile-signoff.txt](runs/txp_tile-signoff.txt) and
+every check in 40 min 0 s and gave **SIGNOFF PASS txp_tile** (27 passed) and
+**SIGNOFF PASS txp_top** (29 passed) against the locked limits. The
+project's own checks in the same run pass, and the hand-off package was built
+and its view pins checked. `signoff run --release` at the same commit gave
+SIGNOFF PASS at both levels (tile 28 passed, top 30 passed), with every figure held to the record. The release notes are in [doc/release-1.2.rst](doc/release-1.2.rst),
+the run's record in [runs/release-1.2.rst](runs/release-1.2.rst), every
+recovery change that was tried, kept or not, in
+[runs/recovery-1.2.rst](runs/recovery-1.2.rst), and the baseline it started
+from in [runs/power-baseline.rst](runs/power-baseline.rst). The sign-off
+excerpts are in [runs/txp_tile-signoff.txt](runs/txp_tile-signoff.txt) and
 [runs/txp_top-signoff.txt](runs/txp_top-signoff.txt). The integration notes,
 [doc/integration.rst](doc/integration.rst), tell the chip team how to connect,
-clock, feed and test the block. Release 1.0 (commit 56a2b3b) is described in
+clock, feed and test the block. Releases 1.1 (commit 4091fca) and 1.0 (commit
+56a2b3b) are described in [doc/release-1.1.rst](doc/release-1.1.rst) and
 [doc/release-1.0.rst](doc/release-1.0.rst).
 
-Release 1.1 changes only the fill. Each level now places decap cells after
-global routing, before the detailed router, by a budget that the floorplan
-document derives, and fills the rest of its rows with plain fillers that its
-own settings name. Release 1.0's tile got decap cells of two Vt after routing
-from the platform's fill list, which its documents did not say, and its top
-had none. The RTL, the outlines and the constraints are unchanged. The tile
-routes exactly as in 1.0. The top was placed again on the tile's new timing
-views, which moved its slack and its overflow.
+Release 1.2 recovers power and area with the outlines, the locked limits and
+the behaviour at the ports of 1.1. The tile's early port budgets now follow
+from the built clock tree, `in_data` is held at zero behind the pins of the
+tiles that do not take the track, the tile's record register is clock-gated,
+and spare hold buffers are removed on the routed tile. The top has one more
+VDD strap at its west edge.
 
-Every figure below comes from that run at 4091fca unless its row names another
-run.
+| Figure | Release 1.1 (4091fca) | Release 1.2 (e3aec27) | Target |
+|---|---|---|---|
+| power at the workload | 167.8 mW | 150.4 mW (sixteen tiles 144.6 mW, top 5.8 mW) | at most 158 mW: met |
+| hold buffers per tile | 2,331 | 974 | at most 1,200: met |
+| tile placed cells | 23,804 | 22,938 | at most 22,800: missed by 138, see below |
+| tile synthesized cells | 18,955 | 19,323 (the isolation gates and one clock gate) | |
+| top placed cells, hold buffers | 17,048, 1,660 | 17,045, 1,607 | |
+| cells placed in all | 397,912 | 384,053 | |
+| tile early port budgets, in and out | -40 ps, -65 ps | -20 ps, -35 ps, from the built tree | |
+| tile setup at SS, hold at FF (sign-off) | +39.1 ps, +6.3 ps | +50.9 ps, +8.4 ps | setup at least +15 ps |
+| top setup at SS, hold at FF (sign-off) | +40.7 ps, +11.0 ps | +31.9 ps, +8.4 ps | setup at least +15 ps |
+| flat timing, func: setup SS, hold FF | +25.8 ps, +6.6 ps | +23.2 ps, +7.4 ps | setup at least +15 ps |
+| insertion, every register, SS and FF | 505.0 to 541.1 ps, 313.4 to 347.6 ps | 494.6 to 536.2 ps, 307.7 to 349.9 ps | at most 590 ps |
+| insertion spread, SS and FF | 36.1 ps, 34.3 ps | 41.5 ps, 42.2 ps | at most 100 ps |
+| static IR drop, top VDD / VSS | 1.32% / 1.06% | 0.90% / 1.11% | top 1.5% |
+| static IR drop, tile VDD / VSS | 0.20% / 0.19% | 0.17% / 0.17% | tile 0.5% |
+| global route overflow, tile / top | 499 / 985 tracks | 779 / 330 tracks | none (open, pending) |
+| tile decap | 24.9 pF | 25.7 pF | |
+
+The tile's placed-cell target is missed after three changes aimed at it (the
+budgets, the delay cells for hold repair and the removal of spare hold
+buffers). What limits it is the 672 cells that the power recovery puts at the
+tile's pin edge, 336 isolation gates and the 336 port buffers that sign-off
+asks for in front of them; the recovery record gives the attempts.
+
+Every figure below comes from the release run at e3aec27 unless its row names
+another run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| records bit-exact against the reference model | every record | 1,525 model cases and every bench run pass at 6, 8 and 10 multipliers | `make test` in CI, 3a8371c |
+| records bit-exact against the reference model | every record | 1,525 model cases and every bench run pass at 6, 8 and 10 multipliers | `make test` in CI, e320955 |
 | sustained throughput, tracks per 1,000 cycles | at least 2,000 at 10 multipliers (locked goal) | 2,000 | release run, top sign-off, workload run |
 | latency, port to port | at most 40 cycles, constant | 28, spread 0 | release run, top sign-off, workload run |
-| tile size | estimate about 30,000 cells, at most 60,000 | 18,955 synthesized, 23,804 placed | release run, tile sign-off |
-| top size (own cells) | estimate about 13,000, at most 26,000 | 9,886 synthesized, 17,048 placed | release run, top sign-off |
-| cells placed in all | estimate about 493,000 | 397,912 (16 x 23,804 + 17,048), taps, fillers and decap cells not counted; the specification gives the reason | release run, both sign-offs |
-| tile outline | 2:1 at 58% starting utilization, die area at most 5,972 um2 | 54.641 x 109.282 um (5,971.3 um2); 58% at the floorplan with scan flops, 60.7% placed, 66.3% routed | release run, tile sign-off and floorplan check |
+| tile size | estimate about 30,000 cells, at most 60,000 | 19,323 synthesized, 22,938 placed | release run, tile sign-off |
+| top size (own cells) | estimate about 13,000, at most 26,000 | 9,882 synthesized, 17,045 placed | release run, top sign-off |
+| cells placed in all | estimate about 493,000 | 384,053 (16 x 22,938 + 17,045), taps, fillers and decap cells not counted; the specification gives the reason | release run, both sign-offs |
+| tile outline | 2:1 at 58% starting utilization, die area at most 5,972 um2 | 54.641 x 109.282 um (5,971.3 um2), the frozen outline; 61.4% placed, 64.4% routed | release run, tile sign-off and floorplan check |
 | top die, channels | two rows of eight tiles, die area at most 125,900 um2, channels at most 12 um | 467.208 x 269.46 um (125,893.9 um2), channels 3.679 um | release run, top sign-off and floorplan check |
-| setup at SS, hold at FF, each level | not negative | tile +39.1 ps, +6.3 ps; top +40.7 ps, +11.0 ps | release run, both sign-offs |
-| flat timing, both levels | not negative | func: setup +25.8 ps (SS), hold +6.6 ps (FF); shift: setup +189.9 ps (SS), hold +6.6 ps (FF) | release run, `make top-flat` |
-| insertion from the top's `clk` port to every register | at most 590 ps, spread at most 100 ps | SS 505.0 to 541.1 ps (spread 36.1 ps); FF 313.4 to 347.6 ps (spread 34.3 ps) | release run, `make top-insertion` |
-| port skew at the port registers | at most 47.2 ps | 17.4 ps (SS), 11.6 ps (FF) | release run, top sign-off |
-| static IR drop, each rail | tile 0.5%, top 1.5%, 2% in all | tile VDD 0.20%, VSS 0.19%; top VDD 1.32%, VSS 1.06%; together 1.51% and 1.25% (top on the bump model of the floorplan document) | release run, both sign-offs |
-| decoupling | no limit; the project's budget is ten times each level's switched capacitance | tile 24.9 pF each (10,268 LVT decap cells, 82.5% of its free sites, budget 195 pF not reachable in the outline); top 112.0 pF (25,838 RVT cells, 38.1%, budget 112 pF) | release run, both flows and `make decap-budget` |
-| SLVT share | at most 35% of each level's cells | tile 16.3% placed, 20.0% routed; top 0% | release run, `make slvt-check slvt-final` |
-| power at the workload | no limit | 167.8 mW (sixteen tiles 161.9 mW, top 5.9 mW), func mode at TT | release run, top sign-off |
+| setup at SS, hold at FF, each level | not negative; at least +15 ps of setup for release 1.2 | tile +50.9 ps, +8.4 ps; top +31.9 ps, +8.4 ps | release run, both sign-offs |
+| flat timing, both levels | not negative; at least +15 ps of setup for release 1.2 | func: setup +23.2 ps (SS), hold +7.4 ps (FF); shift: setup +293.5 ps (SS), hold +7.4 ps (FF) | release run, `make top-flat` |
+| insertion from the top's `clk` port to every register | at most 590 ps, spread at most 100 ps | SS 494.6 to 536.2 ps (spread 41.5 ps); FF 307.7 to 349.9 ps (spread 42.2 ps) | release run, `make top-insertion` |
+| clock offsets across the tile's edge | within what the tile's early budgets assume (88 and 69 ps at SS, 68 and 42 ps at FF) | inputs 69.3 ps, outputs 54.4 ps (SS); 54.9 ps, 24.1 ps (FF) | release run, `make top-insertion` |
+| port skew at the port registers | at most 47.2 ps | top 17.7 ps, tile 17.9 ps | release run, top sign-off |
+| static IR drop, each rail | tile 0.5%, top 1.5%, 2% in all | tile VDD 0.17%, VSS 0.17%; top VDD 0.90%, VSS 1.11%; together 1.07% and 1.28% (top on the bump model of the floorplan document) | release run, both sign-offs |
+| decoupling | no limit; the project's budget is ten times each level's switched capacitance | tile 25.7 pF each (10,661 LVT decap cells, 82.6% of its free sites, budget 195 pF not reachable in the outline); top 112.0 pF (25,924 RVT cells, 38.1%, budget 112 pF) | release run, both flows and `make decap-budget` |
+| SLVT share | at most 35% of each level's cells | tile 17.9% placed, 24.5% routed; top 0% | release run, `make slvt-check slvt-final` |
+| power at the workload | at most 158 mW for release 1.2 | 150.4 mW (sixteen tiles 144.6 mW, top 5.8 mW), func mode at TT | release run, both sign-offs |
+| hold buffers per tile | at most 1,200 for release 1.2 | 974 | release run, `scripts/cell_breakdown.py` on the tile's final DEF |
+| tile placed cells | at most 22,800 for release 1.2 | 22,938 (missed) | release run, tile sign-off |
 | scripted registers off their slice | none, at every checkpoint | none at the five checkpoints of the tile flow | release run, tile flow |
 | scan flush through every chain, STIL description | all chains | tile 4 chains, top 20 chains pass and match their descriptions | release run, `make scanflush-tile scanflush-top` |
-| four-state reset check | no control output unknown | tile and top pass | `make test` in CI, 3a8371c |
-| global route overflow | none | tile 499, top 985 tracks over the derated capacity (386 at 1.0), none over the physical tracks; detailed routing clean (open, pending) | release run, both flows |
-| DRC windows | every window without a judged marker | tile: all 66 windows read by seeds 0 to 11, no judged marker; top: 454 of 1,269 windows read by seeds 0 to 2 (205 of the 235 on the spine), no judged marker | release run (seed 0) and `--only drc` runs, [runs/drc-windows.rst](runs/drc-windows.rst) |
-| mutants and coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | tile 30 of 30 and 20 of 20, top 30 of 30 and 19 of 20; lines and branches 100% at both levels | release run, both sign-offs |
+| four-state reset check | no control output unknown | tile and top pass | `make test` in CI, e320955 |
+| global route overflow | none | tile 779, top 330 tracks over the derated capacity, none over the physical tracks at the router's stop; detailed routing clean (open, pending) | release run, both flows |
+| DRC windows | every window without a judged marker | tile: the release run read 36 of 66 windows, no judged marker (all 66 were read by seeds 0 to 11 at release 1.1, on a tile layout since changed); top: 823 of 1,269 windows read by seeds 0 to 9 (227 of the 235 on the spine), no judged marker | release run (seed 0) and `--only drc` runs, [runs/drc-windows.rst](runs/drc-windows.rst) |
+| mutants and coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | tile 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20; lines and branches 100% at both levels | release run, both sign-offs |
 | hand-off views | GDS, LEF, per-corner Liberty, constraints | both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, STIL scan chains, with checksums; LEF and Liberty pins agree with each netlist's ports | release run, `make handoff` with its view check |
-| continuous integration on a clean clone | passes, aims at 20 minutes | passes in 16 min 53 s | `bash .ci/run`, 3a8371c (the commits after it change only documents and records) |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; with `--release`: SIGNOFF PASS, 28 passed (figures held to the record) | release run; `--release` run at 4091fca |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with `--release`: SIGNOFF PASS, 30 passed (figures held to the record) | release run; `--release` run at 4091fca |
+| continuous integration on a clean clone | passes, aims at 20 minutes | passes in 17 min 22 s | `bash .ci/run`, e320955 (the commits after the release commit add the extreme track bench, documents and records) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; with `--release`: SIGNOFF PASS, 28 passed (figures held to the record) | release run; `--release` run at e3aec27 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with `--release`: SIGNOFF PASS, 30 passed (figures held to the record) | release run; `--release` run at e3aec27 |
 
 ## Open items
 
-- Global route overflow against the router's derated capacity: tile 499 and
-  top 985 tracks (386 at release 1.0), one to three on single gcell edges that
-  keep free physical tracks; detailed routing is clean. The fixed register
-  columns where the buses cross (the tile's product columns and the top's
-  mid-row registers) limit it, and the router stops at the first round with no
-  edge short of physical tracks, so the top's figure moves with its placement.
-  Nine attempts are recorded in
-  [runs/global-route-overflow.rst](runs/global-route-overflow.rst) and
+- The tile's placed-cell target of release 1.2 (at most 22,800) is missed at
+  22,938 after three changes aimed at it; the 336 isolation gates and their
+  336 port buffers at the pin edge limit it
+  ([runs/recovery-1.2.rst](runs/recovery-1.2.rst)).
+- Global route overflow against the router's derated capacity: tile 779 and
+  top 330 tracks (499 and 985 at release 1.1), one to three on single gcell
+  edges that keep free physical tracks; detailed routing is clean. The fixed
+  register columns where the buses cross limit it, and at release 1.2 the
+  tile's lower left adds 290 tracks where the isolation gates' wires leave the
+  pin edge. The router stops at the first round with no edge short of physical
+  tracks, so each figure moves with its placement. The attempts are recorded
+  in [runs/global-route-overflow.rst](runs/global-route-overflow.rst) and
   [runs/top-route.rst](runs/top-route.rst); none removed it, so DR-9's test
   stays open and `signoff/pending` lists it.
-- Sign-off's drc draws its windows. The tile's twelve seeds read all 66, but
-  the top's three read 454 of its 1,269 windows (815 not read), at over an hour
-  a seed; [runs/drc-windows.rst](runs/drc-windows.rst) gives the coverage.
-- The tile's decap covers 1.3 times its switched capacitance, not the ten
-  times of the budget, because its free sites cannot hold more. Its densest
-  rows (the port registers and hold buffers along the pin edge) have almost no
-  free sites, so little decap sits among the cells that draw the most. No
-  dynamic drop analysis was run: no tool on this machine performs one.
-- Control mutant 105 of the top (bit 27 of an event counter held at 0)
+- Sign-off's drc draws its windows. At release 1.2 the top's ten seeds read
+  823 of its 1,269 windows and 227 of the 235 on the spine; eight spine windows
+  with few wires were not drawn, at about an hour a seed. The tile's release
+  run read 36 of its 66 windows, and its further seeds were not run again on
+  the 1.2 layout.
+  [runs/drc-windows.rst](runs/drc-windows.rst) gives the coverage.
+- The tile's decap covers 1.5 times its switched capacitance, not the ten
+  times of the budget, because its free sites cannot hold more. Its two
+  hottest squares on the pin edge hold none, since the port buffers and
+  isolation gates fill the rows there. No dynamic drop analysis was run: no
+  tool on this machine performs one.
+- Mutant 31 of the top (tile 5's result flag 7 held at 0) survives sign-off's
+  mutant check: the top's workload raises no flag of result 7 in tile 5. The
+  tile's sign-off catches every result-flag mutant of the tile. The extreme track bench (`make bench-extremes`, in `make test`, added after the release commit at 9912975) catches it on the RTL by a record mismatch, but it probes the tiles' flag registers by hierarchy, so sign-off's mutant runs on the flattened netlist cannot use it.
+- Control mutant 109 of the top (bit 27 of an event counter held at 0)
   survives sign-off's mutant check: no bench run within its time reaches 2^27
   events, and the counters have no load path. `make bench-counters`, which
   preloads the counters on the RTL, catches it, but sign-off's mutant runs
   cannot use that bench.
 - The top's IR figure rests on the bump model in the floorplan document (16 um
-  bumps on a 50 um grid for each rail). With one feed point a bump the top
-  reads 1.70% (VDD) and 1.54% (VSS), over its 1.5% share, and 1.90% and 1.73%
-  with the tile's drop, within 2% per rail (ir-only run at 4091fca).
+  bumps on a 50 um grid for each rail). The run with one feed point a bump was
+  made at release 1.1 only (1.70% and 1.54%, over the top's 1.5% share).
+- The tile's power is measured on its own random-track workload, so how busy
+  each tile is in the top's workload, and what the `in_data` isolation saves
+  in the tiles that take no track, is not seen.
 - The timing views leave out exceptions with `-to` or `-through` points, so the
   top's `func` view is tighter on `scan_out` than its SDC.
 - `scan_en` is held by case analysis in both modes, so its own transitions are
@@ -109,7 +150,7 @@ run.
 
 ## Using the repository
 
-    make test       # model self-checks, vectors, both benches at 6, 8 and 10 multipliers, counter boundary bench, four-state reset check
+    make test       # model self-checks, vectors, both benches at 6, 8 and 10 multipliers, counter boundary bench, extreme track bench, four-state reset check, input isolation test
     make ci         # what continuous integration runs (bash .ci/run)
     make tile-final # the tile to GDS, with its LEF and SS, TT and FF Liberty views
     make top-final  # the top to GDS
@@ -118,6 +159,7 @@ run.
                     # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
     make drc-windows-tile drc-windows-top  # after make signoff: sign-off's drc with further seeds, and the windows that all seeds read
     make decap-cells    # the decap cells' capacitance and leakage by circuit simulation, into runs/decap-cells.csv
+    make power-breakdown  # after make signoff (which runs it): each level's power by group of cells, by net and by bus, in build/power
 
 The test command is `make test`. Everything is built under `build/`, which
 starts empty. The flow needs the installed OpenROAD-flow-scripts (`$FLOW_HOME`)
@@ -137,7 +179,7 @@ equivalence tools, with their versions and the steps that each runs, are in
 | `tests/` | vector sets (`cases/`) and the bad-input tests of the project's own checks |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | layout settings and scripts: floorplan, power grid, scan, slices, clock tree, routing, ECO |
-| `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, flat timing, clock insertion, hand-off view pins, DRC window coverage; the decap cell simulation and the decoupling report |
+| `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, flat timing, clock insertion and the offsets across the tile's edge, hand-off view pins, DRC window coverage; the decap cell simulation, the decoupling report, the cell and power breakdowns |
 | `signoff/` | the sign-off configurations, the specification's locked limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
 | `tools/` | what is specific to the synthesis, layout, simulation and equivalence tools |
