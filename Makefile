@@ -114,9 +114,10 @@ power-breakdown: signoff-top
 	  --netlist build/txp_top/final/txp_top.v --macro txp_tile --output build/power/txp_top.txt
 
 # Further draws of sign-off's drc windows after a whole sign-off run (seed 0), each in a run of its
-# own, and the windows that the draws read together. The tile's seeds read all of its windows.
-DRC_SEEDS_TILE ?= 1 2 3 4 5 6 7 8 9 10 11
-DRC_SEEDS_TOP ?= 1 2 3 4 5 6 7 8 9
+# own, and the windows that the draws read together. The tile's seeds read all of its windows,
+# and the top's read every window on the spine but not every window over the tiles.
+DRC_SEEDS_TILE ?= 1 2 3 4 5 6 7 8
+DRC_SEEDS_TOP ?= 1 2 3 4 5 6 7 8 9 10 11 18 24 25 28 50
 drc_windows = $(PYTHON) scripts/drc_windows.py --def build/$(1)/final/$(1).def --json build/signoff/drc_$(1).json \
 	  0=build/signoff/$(1) $(foreach seed,$(2),$(seed)=build/signoff/drc_$(1)_$(seed))
 drc-windows-tile:

@@ -212,13 +212,15 @@ extreme track bench (``make bench-extremes``), documents and records.
 DRC
 ---
 
-Sign-off's drc reads a drawn set of windows of about 10 um. The top was
-checked with seeds 0 to 9, each in a run of its own: they read 823 of its
-1,269 windows and 227 of the 235 on the spine, and no run found a judged
-marker. Eight spine windows, which hold few wires, were not drawn. The tile's
-release run read 36 of its 66 windows with no judged marker; its further
-seeds were not run on the 1.2 layout. ``runs/drc-windows.rst`` gives which
-seed read which window.
+Sign-off's drc reads a drawn set of windows of about 10 um. After the release
+run, further seeds were run on the release layouts, each in a run of its own.
+Seeds 0 to 8 of the tile read all 66 of its windows. Seventeen seeds of the top
+(0 to 11, 18, 24, 25, 28 and 50) read all 235 windows on the spine and 1,015
+of its 1,269 windows. The 254 that were not read lie over the tile rows, where
+the tiles' insides were read in full at the tile but the top's own shapes were
+not. No run found a judged marker.
+``runs/drc-windows.rst`` gives which seed read which window, and how the top's
+later seeds were chosen.
 
 What was not run
 ----------------
@@ -233,9 +235,9 @@ What was not run
 * A dynamic drop analysis, which no tool on this machine performs. The
   decoupling budget is a charge balance.
 * The top's drop with one feed point a bump, which was run at release 1.1 only.
-* DRC on 446 of the top's 1,269 windows, eight of them on the spine, which ten
-  seeds did not draw, and on 30 of the tile's 66, whose further seeds were not
-  run on the 1.2 layout.
+* DRC on 254 of the top's 1,269 windows, all over the tile rows. The tiles'
+  insides there were read in full in the tile's own runs, but the top's shapes
+  above and between the tiles in those windows were not read.
 * The tile's power in the top's own workload: each tile counts with its own
   random-track run, so how busy each tile is at the top is not seen, and the
   saving of the ``in_data`` isolation in the tiles that take no track is not
@@ -247,8 +249,6 @@ Open items
 ----------
 
 * The tile's placed-cell target of 22,800 is missed at 22,938.
-* Eight windows on the top's spine were not read by sign-off's drc (seeds 0 to
-  9).
 * Global route overflow against the router's derated capacity: tile 779, top
   330 tracks, one to three on single gcell edges that keep free physical
   tracks, with detailed routing clean. It stays in ``signoff/pending``.

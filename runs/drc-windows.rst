@@ -240,7 +240,7 @@ Eight spine windows were not read: six in the spine's middle row (y = 129.7
 to 139.7 um) at columns 7, 8, 16, 31, 33 and 36, and two at column 44 in the
 outer rows, counting from column 0 at the west edge, each 9.94 um wide. The draw favours
 windows with more wires, and these hold few, so the last seeds added one new
-window or none each. Further seeds were not run, at about an hour each. The
+window or none each. The next section reads them with further seeds. The
 first seed that read each spine window, from north to south, west to east
 (``-`` not read)::
 
@@ -249,3 +249,117 @@ first seed that read each spine window, from north to south, west to east
      129.7- 139.7  0 0 2 1 0 2 2 - - 0 0 0 5 8 4 5 - 1 0 0 0 0 0 0 0 0 0 0 0 1 2 - 1 - 5 1 - 7 1 2 7 0 1 5 0 0 0
      119.8- 129.7  0 1 1 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 1 0 0 0 1 0 1 0 1 4 1 1 0 0 0
      109.8- 119.8  0 1 0 0 1 0 0 0 0 0 3 0 1 0 0 0 0 1 0 0 0 1 0 0 0 0 0 0 1 1 0 0 1 0 0 0 0 0 0 1 1 0 1 3 - 3 0
+
+Release 1.2, every spine window
+-------------------------------
+
+The release 1.2 layouts were then read further, on the same build of the
+release commit (DEF files byte for byte those of the release run, GDS files
+with the same shapes by KLayout's layout comparison). Seed 0 is again the
+release run's own drc.
+
+The tile's seeds 1 to 8 read all 66 windows of the 1.2 tile. Every run passed
+with no judged marker, and 23,825 to 24,705 markers of the nine rules that
+stock blocks break too. They took 554 to 922 s each with two threads, the
+longer ones while the top's runs shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - new windows
+     - 36
+     - 12
+     - 9
+     - 4
+     - 1
+     - 2
+     - 1
+     - 0
+     - 1
+   * - windows read so far
+     - 36
+     - 48
+     - 57
+     - 61
+     - 62
+     - 64
+     - 65
+     - 65
+     - 66
+
+For the top, the eight spine windows that seeds 0 to 9 left unread were
+sought among seeds 10 to 56. Each run was started in full, and once sign-off
+had cut its windows (about five minutes in) they were mapped onto the grid
+by the rule of ``scripts/drc_windows.py``, with a quicker first guess from one
+via layer that gave the same square for all 254 windows of seed 9. A run whose draw held an unread
+spine window was left to finish; the others were stopped and their folders
+removed, so they count as read for no window. Seeds 10 to 52 were mapped this
+way and seeds 53 to 56 were stopped before their cut, once every spine window
+had a run. The first runs of seeds 10, 11 and 18 failed when the disk filled
+with the stopped runs' windows, and were run again from the start. The seven seeds that were kept each read at least one of the eight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Unread spine windows it read (column, row)
+     - Time (three threads)
+     - Stock markers
+   * - 10
+     - (8, 13)
+     - 5,838 s
+     - 191,720
+   * - 11
+     - (44, 11)
+     - 5,836 s
+     - 191,912
+   * - 18
+     - (16, 13)
+     - 5,904 s
+     - 195,752
+   * - 24
+     - (33, 13), (44, 15)
+     - 5,866 s
+     - 195,095
+   * - 25
+     - (7, 13)
+     - 5,857 s
+     - 194,946
+   * - 28
+     - (36, 13)
+     - 5,721 s
+     - 191,069
+   * - 50
+     - (31, 13)
+     - 4,758 s
+     - 187,304
+
+Every kept run passed with no judged marker. The seventeen seeds (0 to 11,
+18, 24, 25, 28 and 50) read all 235 windows that touch the spine rows, and
+1,015 of the top's 1,269 windows. The 254 windows that were not read all lie
+over the tile rows. The tiles' insides there are the tile's own layout, read in
+full above, but the top's own shapes in those windows (its straps and wires
+above and between the tiles) were not read. The runs took longer than seeds 7 to 9 because up to seven of them
+shared the machine. The first seed that read each spine window, from north to
+south, west to east::
+
+     149.7 to 159.7   0  0  0  0  1  0  0  0  0  0  2  0  0  0  0  0  0  1  0  0  0  3  0  0  0  0  0  0  2  1  0  0  0  1  0  1  0  0  0  0  0  0  0  0 24  1  1
+     139.7 to 149.7   0  0  0  1  0  1  0  0  1  0  0  0  0  3  0  2  0  0  0  0  0  0  0  0  0  0  0  0  0  5  0  0  0  0  0  0  0  0  0  0  0  5  3  1  0  0  0
+     129.7 to 139.7   0  0  2  1  0  2  2 25 10  0  0  0  5  8  4  5 18  1  0  0  0  0  0  0  0  0  0  0  0  1  2 50  1 24  5  1 28  7  1  2  7  0  1  5  0  0  0
+     119.8 to 129.7   0  1  1  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  1  0  0  0  1  0  1  0  1  4  1  1  0  0  0
+     109.8 to 119.8   0  1  0  0  1  0  0  0  0  0  3  0  1  0  0  0  0  1  0  0  0  1  0  0  0  0  0  0  1  1  0  0  1  0  0  0  0  0  0  1  1  0  1  3 11  3  0
+
+``make drc-windows-tile`` and ``make drc-windows-top`` run these seed lists
+(tile 1 to 8, top 1 to 11, 18, 24, 25, 28 and 50) after ``make signoff``. The
+screening that chose the top's seeds is not part of the project's flow, and
+the seed list repeats its result.

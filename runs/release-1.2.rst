@@ -161,8 +161,8 @@ DRC with further seeds
 ----------------------
 
 The release run's drc read 36 of the tile's 66 windows and 254 of the top's
-1,269. Further seeds 1 to 9 of the top, each in an ``--only drc`` run of its
-own, brought the top to 823 windows, 227 of the 235 on the spine. Every run
-passed with no judged marker. The tile's further seeds were not run on the 1.2
-layout. The record of the DRC windows gives the seeds, their windows and their
-figures.
+1,269. Further seeds, each in an ``--only drc`` run of its own on the release
+layouts, brought the tile to all 66 windows (seeds 1 to 8) and the top to all
+235 windows on the spine and 1,015 in all (seeds 1 to 11, 18, 24, 25, 28 and
+50). Every run passed with no judged marker. The record of the DRC windows
+gives the seeds, their windows and their figures.

@@ -94,7 +94,7 @@ another run.
 | scan flush through every chain, STIL description | all chains | tile 4 chains, top 20 chains pass and match their descriptions | release run, `make scanflush-tile scanflush-top` |
 | four-state reset check | no control output unknown | tile and top pass | `make test` in CI, e320955 |
 | global route overflow | none | tile 779, top 330 tracks over the derated capacity, none over the physical tracks at the router's stop; detailed routing clean (open, pending) | release run, both flows |
-| DRC windows | every window without a judged marker | tile: the release run read 36 of 66 windows, no judged marker (all 66 were read by seeds 0 to 11 at release 1.1, on a tile layout since changed); top: 823 of 1,269 windows read by seeds 0 to 9 (227 of the 235 on the spine), no judged marker | release run (seed 0) and `--only drc` runs, [runs/drc-windows.rst](runs/drc-windows.rst) |
+| DRC windows | every window without a judged marker | tile: all 66 windows read by seeds 0 to 8, no judged marker; top: all 235 windows on the spine and 1,015 of 1,269 in all read by seeds 0 to 11, 18, 24, 25, 28 and 50, no judged marker | release run (seed 0) and `--only drc` runs on the layouts of e3aec27, [runs/drc-windows.rst](runs/drc-windows.rst) |
 | mutants and coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | tile 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20; lines and branches 100% at both levels | release run, both sign-offs |
 | hand-off views | GDS, LEF, per-corner Liberty, constraints | both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, STIL scan chains, with checksums; LEF and Liberty pins agree with each netlist's ports | release run, `make handoff` with its view check |
 | continuous integration on a clean clone | passes, aims at 20 minutes | passes in 17 min 22 s | `bash .ci/run`, e320955 (the commits after the release commit add the extreme track bench, documents and records) |
@@ -117,11 +117,11 @@ another run.
   in [runs/global-route-overflow.rst](runs/global-route-overflow.rst) and
   [runs/top-route.rst](runs/top-route.rst); none removed it, so DR-9's test
   stays open and `signoff/pending` lists it.
-- Sign-off's drc draws its windows. At release 1.2 the top's ten seeds read
-  823 of its 1,269 windows and 227 of the 235 on the spine; eight spine windows
-  with few wires were not drawn, at about an hour a seed. The tile's release
-  run read 36 of its 66 windows, and its further seeds were not run again on
-  the 1.2 layout.
+- Sign-off's drc draws its windows. On the 1.2 layouts, seeds 0 to 8 read all
+  66 of the tile's windows, and seventeen seeds read all 235 windows on the
+  top's spine and 1,015 of its 1,269 windows. The 254 that were not read lie
+  over the tile rows, where the tiles' insides were read in full at the tile
+  but the top's own shapes were not. No run found a judged marker.
   [runs/drc-windows.rst](runs/drc-windows.rst) gives the coverage.
 - The tile's decap covers 1.5 times its switched capacitance, not the ten
   times of the budget, because its free sites cannot hold more. Its two
