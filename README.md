@@ -97,7 +97,7 @@ another run.
 | DRC windows | every window without a judged marker | tile: all 66 windows read by seeds 0 to 8, no judged marker; top: all 235 windows on the spine and 1,015 of 1,269 in all read by seeds 0 to 11, 18, 24, 25, 28 and 50, no judged marker | release run (seed 0) and `--only drc` runs on the layouts of e3aec27, [runs/drc-windows.rst](runs/drc-windows.rst) |
 | mutants and coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | tile 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20; lines and branches 100% at both levels | release run, both sign-offs |
 | hand-off views | GDS, LEF, per-corner Liberty, constraints | both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, STIL scan chains, with checksums; LEF and Liberty pins agree with each netlist's ports | release run, `make handoff` with its view check |
-| continuous integration on a clean clone | passes, aims at 20 minutes | passes in 17 min 22 s | `bash .ci/run`, e320955 (the commits after the release commit add the extreme track bench, documents and records) |
+| continuous integration on a clean clone | passes, aims at 20 minutes | passes in 14 min 4 s | `bash .ci/run`, 96bc840 (the commits after the release commit add the extreme track bench, documents, records and the DRC seed lists) |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; with `--release`: SIGNOFF PASS, 28 passed (figures held to the record) | release run; `--release` run at e3aec27 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with `--release`: SIGNOFF PASS, 30 passed (figures held to the record) | release run; `--release` run at e3aec27 |
 
