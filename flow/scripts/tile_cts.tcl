@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] tile_clock.tcl]
 
+# Hold the spare flip-flops from sizing now that the tree stands, as the other spares are held since
+# placement. A dont_touch register stops the tree builder, so they stayed free until now.
+set_dont_touch [get_cells spare_c*_dff_*]
+
 report_insertion "tile_cts: tree built,"
 
 # Delay the root while the middle of the registers' arrivals at the slow corner lies over 10 ps, about half
@@ -15,6 +19,65 @@ proc spread_slow {} {
 lassign $::env(TILE_CLOCK_WINDOW) window_low window_high
 set middle [expr {($window_low + $window_high) / 2.0}]
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+
+# Resize the buffers of the common trunk where the tree leaves the registers' arrivals at the slow
+# corner outside the band that the steps below and routing need: 5 ps over the window's bottom and
+# 10 ps under its top. The tree builder can put a weak buffer on the trunk and hang every register one
+# level deeper (release 1.3's base: 9 levels for 8, and 11 ps later). Each trunk buffer has a single
+# load, so another size moves every register alike and costs no skew. One size change at a time is
+# kept, the one that leaves the least outside the band, while it leaves less than before.
+proc band_miss {range band_low band_high} {
+  lassign $range low high
+  return [expr {max(0.0, $high - $band_high) + max(0.0, $band_low - $low)}]
+}
+set band [list [expr {$window_low + 5}] [expr {$window_high - 10}]]
+set sizes $::env(CTS_BUF_LIST)
+set trunk {}
+set net $clock_net
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} break
+  set inst [[lindex $loads 0] getInst]
+  if {[[$inst getMaster] getName] ni $sizes} break
+  lappend trunk $inst
+  set net [[$inst findITerm Y] getNet]
+}
+set upsized 0
+set miss [band_miss [spread_slow] {*}$band]
+while {$miss > 0} {
+  set best {}
+  set best_miss $miss
+  foreach inst $trunk {
+    set size [[$inst getMaster] getName]
+    foreach other $sizes {
+      if {$other eq $size} continue
+      replace_cell [$inst getName] $other
+      estimate_parasitics -placement
+      set range [spread_slow]
+      set other_miss [band_miss $range {*}$band]
+      puts [format "tile_cts: trunk %s as %s, slow insertion %.1f to %.1f ps" [$inst getName] $other {*}$range]
+      if {$other_miss < $best_miss} {
+        set best [list $inst $other]
+        set best_miss $other_miss
+      }
+      replace_cell [$inst getName] $size
+    }
+  }
+  estimate_parasitics -placement
+  if {$best eq {}} break
+  replace_cell [[lindex $best 0] getName] [lindex $best 1]
+  estimate_parasitics -placement
+  set miss $best_miss
+  incr upsized
+}
+puts "tile_cts: [llength $trunk] trunk buffers, $upsized resized"
+report_insertion "tile_cts: trunk resized,"
+
 set delays 0
 set step 0.0
 lassign [spread_slow] low high

@@ -45,3 +45,6 @@ puts "tile_global_place: $count in_data pins with a port buffer and an isolation
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] tile_checks.tcl]
+
+# Spare cells for later metal-only changes, once the checks have passed
+source [file join [file dirname [info script]] spare_cells.tcl]

@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] top_clock.tcl]
 
+# Hold the spare flip-flops from sizing now that the tree stands, as the other spares are held since
+# placement. A dont_touch register stops the tree builder, so they stayed free until now.
+set_dont_touch [get_cells spare_c*_dff_*]
+
 set block [ord::get_db_block]
 estimate_parasitics -placement
 report_insertion "top_cts: tree built,"

@@ -41,6 +41,13 @@ export PRE_IO_PLACEMENT_TCL = $(TILE_SCRIPTS)/tile_floorplan.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_port_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_global_place.tcl
 export TILE_PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+# Spare cell clusters (um), placed after global placement: one in each cell of a 3 x 5 grid over the
+# core, and four in each of the two south-east grid cells, where the ellipse units, the bin unit and
+# the output register end the pipeline (floorplan document, spare cells)
+export SPARE_VT = L
+export SPARE_CLUSTERS = 9.29 11.36 27.32 11.36 40.85 5.95 49.86 5.95 40.85 16.77 49.86 16.77 \
+  9.29 33.00 27.32 33.00 40.85 27.59 49.86 27.59 40.85 38.41 49.86 38.41 \
+  9.29 54.64 27.32 54.64 45.35 54.64 9.29 76.28 27.32 76.28 45.35 76.28 9.29 97.92 27.32 97.92 45.35 97.92
 export POST_RESIZE_TCL = $(TILE_SCRIPTS)/tile_resize_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/slice_count.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_SCRIPTS)/slice_count.tcl

@@ -86,6 +86,14 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_clock_plan.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_scan.tcl
 export SCAN_CHAINS = 16:clk 17:clk 18:clk 19:ring_clk
+# Spare cell clusters (um), placed after global placement: two rows of four along the spine, and
+# pairs beside the dealer's port registers, the collector's output registers and the ring node at
+# the middle (floorplan document, spare cells)
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/spare_cells.tcl
+export SPARE_VT = R
+export SPARE_CLUSTERS = 58.40 123.39 175.20 123.39 292.00 123.39 408.80 123.39 \
+  58.40 146.07 175.20 146.07 292.00 146.07 408.80 146.07 \
+  20.00 123.39 20.00 146.07 447.00 123.39 447.00 146.07 213.60 134.73 253.60 134.73
 export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
 export PLACE_DENSITY = 0.30
 export TNS_END_PERCENT = 100
