@@ -53,7 +53,7 @@ TILE_STAGE_INPUTS = \
 	2_4_floorplan_pdn:$(TILE_SCRIPTS)/tile_pdn.tcl \
 	3_1_place_gp_skip_io:$(TILE_SCRIPTS)/slice_place.tcl,$(TILE_SCRIPTS)/scan_stitch.tcl \
 	3_2_place_iop:$(TILE_SCRIPTS)/tile_floorplan.tcl \
-	3_3_place_gp:$(TILE_SCRIPTS)/tile_port_nets.tcl,$(TILE_SCRIPTS)/tile_global_place.tcl,$(TILE_SCRIPTS)/tile_checks.tcl \
+	3_3_place_gp:$(TILE_SCRIPTS)/tile_port_nets.tcl,$(TILE_SCRIPTS)/tile_global_place.tcl,$(TILE_SCRIPTS)/tile_checks.tcl,$(TILE_SCRIPTS)/spare_cells.tcl \
 	3_4_place_resized:$(TILE_SCRIPTS)/tile_resize_checks.tcl,$(TILE_SCRIPTS)/slice_count.tcl \
 	3_5_place_dp:$(TILE_SCRIPTS)/slice_count.tcl
 
@@ -271,3 +271,70 @@ tile-slice-test: $(TILE_PLACED)
 tile-clean:
 	rm -rf $(TILE_BUILD)/synth $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects \
 	  $(TILE_BUILD)/views $(TILE_BUILD)/eqcheck $(TILE_BUILD)/place $(TILE_BUILD)/ir $(TILE_FINAL)
+
+# Metal-only change on the routed tile: the patched RTL's synthesis for the equivalence check, the
+# change made with spare cells on a copy of the final database, then the final report, GDS, views
+# and picture of that variant
+TILE_ECO_RESULTS := $(TILE_BUILD)/results/asap7/txp_tile/eco
+TILE_ECO_LOGS := $(TILE_BUILD)/logs/asap7/txp_tile/eco
+TILE_ECO_SYNTH := $(TILE_BUILD)/eco_synth
+TILE_ECO_FINAL := $(TILE_BUILD)/eco_final
+TILE_ECO_VIEW_DIR := $(TILE_BUILD)/eco_views
+TILE_ECO_FINAL_FILES := $(TILE_ECO_FINAL)/txp_tile.def $(TILE_ECO_FINAL)/txp_tile.gds $(TILE_ECO_FINAL)/txp_tile.v \
+  $(TILE_ECO_FINAL)/txp_tile.spef
+TILE_ECO_VIEWS := $(TILE_ECO_VIEW_DIR)/txp_tile.lef $(TILE_ECO_VIEW_DIR)/txp_tile_ss.lib \
+  $(TILE_ECO_VIEW_DIR)/txp_tile_tt.lib $(TILE_ECO_VIEW_DIR)/txp_tile_ff.lib
+TILE_ECO_ORFS = $(MAKE) $(TILE_ORFS_ARGS) FLOW_VARIANT=eco CTS_ARGS='$(TILE_CTS_ARGS)'
+# The tree's RTL, read once the patch has been applied
+TILE_ECO_RTL = $(addprefix $(TILE_ROOT)/,$(ECO_TREE)/rtl/txp_pkg.sv $(wildcard $(ECO_TREE)/rtl/tile/*_pkg.sv) \
+  $(ECO_TREE)/rtl/common/txp_clock_gate.sv $(sort $(filter-out %_pkg.sv,$(wildcard $(ECO_TREE)/rtl/tile/*.sv))))
+
+.PHONY: tile-eco-synth tile-eco-final tile-eco-views
+
+tile-eco-synth: $(TILE_ECO_SYNTH)/txp_tile.v
+
+$(TILE_ECO_SYNTH)/txp_tile.v: $(ECO_STAMP) $(TILE_SDC) $(TILE_ROOT)/tools/synth.tcl $(TILE_SYNTH_LIKE)
+	@mkdir -p $(TILE_ECO_SYNTH)
+	@echo "tile: synthesis of the patched RTL, log in $(TILE_ECO_SYNTH)/synth.log"
+	SYNTH_LIBS='$(TILE_SLOW_LIBS)' SYNTH_RTL='$(TILE_ECO_RTL)' SYNTH_LIKE='$(TILE_SYNTH_LIKE)' gatesyn $(TILE_ROOT)/tools/synth.tcl \
+	  $(TILE_ECO_SYNTH) $(TILE_ROOT)/constraints/txp_tile_func.sdc $(TILE_PLATFORM) $(TILE_THREADS) \
+	  > $(TILE_ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_ECO_SYNTH)/synth.log; exit 1; }
+	@grep -E "FLOW-040|synth:" $(TILE_ECO_SYNTH)/synth.log
+
+tile-eco-final: $(TILE_ECO_FINAL_FILES) $(TILE_ECO_VIEWS) $(TILE_ECO_FINAL)/txp_tile.png
+
+$(TILE_ECO_FINAL_FILES) &: $(TILE_FINAL_FILES) $(TILE_SCRIPTS)/tile_eco_change.tcl $(TILE_SCRIPTS)/tile_final_report.tcl
+	rm -rf $(TILE_ECO_RESULTS) $(TILE_ECO_LOGS) $(TILE_ECO_FINAL)
+	mkdir -p $(TILE_ECO_RESULTS) $(TILE_ECO_FINAL)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/5_eco_start.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/5_eco_start.sdc
+	$(TILE_ECO_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/tile_eco_change.tcl RUN_LOG_NAME_STEM=6_0_eco_change > /dev/null \
+	  || { tail -20 $(TILE_ECO_LOGS)/6_0_eco_change.log; exit 1; }
+	@grep -h "^tile_eco_change:" $(TILE_ECO_LOGS)/6_0_eco_change.log
+	cp $(TILE_ECO_RESULTS)/5_eco_start.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TILE_ECO_RESULTS)/5_eco_start.sdc $(TILE_ECO_RESULTS)/6_final.sdc
+	$(TILE_ECO_ORFS) do-6_report do-gds
+	@grep -hE "^(tile_final|slice_count):" $(TILE_ECO_LOGS)/6_report.log
+	cp $(TILE_ECO_RESULTS)/6_final.def $(TILE_ECO_FINAL)/txp_tile.def
+	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_ECO_FINAL)/txp_tile.gds
+	cp $(TILE_ECO_RESULTS)/6_final.v $(TILE_ECO_FINAL)/txp_tile.v
+	cp $(TILE_ECO_RESULTS)/6_final.spef $(TILE_ECO_FINAL)/txp_tile.spef
+
+$(TILE_ECO_FINAL)/txp_tile.png: $(TILE_ECO_FINAL)/txp_tile.def $(TILE_SCRIPTS)/tile_final_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(TILE_ECO_ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(TILE_SCRIPTS)/tile_final_picture.tcl RUN_LOG_NAME_STEM=6_9_tile_picture \
+	  PICTURE_DEF=$(TILE_ECO_FINAL)/txp_tile.def PICTURE_FILE=$@ > /dev/null
+	@ls $@
+
+tile-eco-views: $(TILE_ECO_VIEWS)
+
+tile_eco_view = $(TILE_ECO_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/tile_views.tcl RUN_LOG_NAME_STEM=6_8_tile_views_$(1) \
+	  VIEW_DIR=$(TILE_ECO_VIEW_DIR) VIEW_NAME=$(1) VIEW_LIBRARIES='$(2)' $(3) > /dev/null \
+	  || { tail -20 $(TILE_ECO_LOGS)/6_8_tile_views_$(1).log; exit 1; }
+
+$(TILE_ECO_VIEWS) &: $(TILE_ECO_FINAL)/txp_tile.def $(TILE_SCRIPTS)/tile_views.tcl
+	@mkdir -p $(TILE_ECO_VIEW_DIR)
+	$(call tile_eco_view,ss,$(TILE_SLOW_LIBS),VIEW_LEF=1)
+	$(call tile_eco_view,tt,$(TILE_TYPICAL_LIBS))
+	$(call tile_eco_view,ff,$(TILE_FAST_LIBS))
+	@grep -h "^tile_views:" $(TILE_ECO_LOGS)/6_8_tile_views_*.log

@@ -65,7 +65,7 @@ TOP_STAGE_INPUTS = \
   2_4_floorplan_pdn:$(TOP_SCRIPTS)/top_pdn.tcl \
   3_1_place_gp_skip_io:$(TOP_SCRIPTS)/top_registers.tcl,$(TOP_SCRIPTS)/top_scan.tcl,$(TOP_SCRIPTS)/scan_stitch.tcl \
   3_2_place_iop:$(TOP_SCRIPTS)/top_pins.tcl \
-  3_3_place_gp:$(TOP_SCRIPTS)/top_clock_plan.tcl,$(TOP_SCRIPTS)/top_fastroute.tcl \
+  3_3_place_gp:$(TOP_SCRIPTS)/top_clock_plan.tcl,$(TOP_SCRIPTS)/top_fastroute.tcl,$(TOP_SCRIPTS)/spare_cells.tcl \
   3_4_place_resized:$(TOP_SCRIPTS)/top_place_repair.tcl \
   4_1_cts:$(TOP_SCRIPTS)/top_clock_tree.tcl,$(TOP_SCRIPTS)/top_cts.tcl,$(TOP_SCRIPTS)/top_clock.tcl \
   5_1_grt:$(TOP_SCRIPTS)/top_route_global.tcl,$(TOP_SCRIPTS)/decap_place.tcl \
@@ -215,7 +215,7 @@ $(TOP_VIEWS) &: $(TOP_FINAL)/txp_top.def $(TOP_SCRIPTS)/top_views.tcl $(TOP_SDC)
 HANDOFF_SDC_DIR := $(CURDIR)/build/handoff_sdc
 HANDOFF_SDCS := $(foreach level,txp_tile txp_top,$(foreach mode,func shift,$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc))
 handoff_sdc_tile = $(TILE_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/handoff_sdc.tcl RUN_LOG_NAME_STEM=6_10_handoff_sdc_$(1) \
-	  HANDOFF_LIBRARIES='$(TILE_SLOW_LIBS)' HANDOFF_ODB=$(TILE_RESULTS)/6_final.odb HANDOFF_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  HANDOFF_LIBRARIES='$(TILE_SLOW_LIBS)' HANDOFF_ODB=$(TILE_ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(TILE_ECO_RESULTS)/6_final.spef \
 	  HANDOFF_MODE_SDC=$(CURDIR)/constraints/txp_tile_$(1).sdc HANDOFF_SDC=$(HANDOFF_SDC_DIR)/txp_tile_$(1).sdc > /dev/null \
 	  || { tail -20 $(TILE_LOGS)/6_10_handoff_sdc_$(1).log; exit 1; }
 handoff_sdc_top = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/handoff_sdc.tcl RUN_LOG_NAME_STEM=6_10_handoff_sdc_$(1) \
@@ -226,7 +226,7 @@ handoff_sdc_top = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/handoff_sdc.tcl RUN_
 
 handoff-sdc: $(HANDOFF_SDCS)
 
-$(HANDOFF_SDCS) &: $(TILE_FINAL_FILES) $(TOP_FINAL_FILES) $(TOP_SCRIPTS)/handoff_sdc.tcl $(wildcard $(CURDIR)/constraints/*.sdc)
+$(HANDOFF_SDCS) &: $(TILE_ECO_FINAL_FILES) $(TOP_FINAL_FILES) $(TOP_SCRIPTS)/handoff_sdc.tcl $(wildcard $(CURDIR)/constraints/*.sdc)
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	$(call handoff_sdc_tile,func)
 	$(call handoff_sdc_tile,shift)
@@ -289,3 +289,57 @@ top-flat-bad-input: $(TOP_FLAT_INPUTS)
 
 top-clean:
 	rm -rf $(TOP_BUILD)/synth $(TOP_WORK) $(dir $(TOP_PLACED)) $(TOP_FINAL) $(TOP_FLAT) $(TOP_VIEW_DIR) $(HANDOFF_SDC_DIR)
+
+# The top over the changed tile: its own layout stays as it is, the tiles' cells come from the
+# changed tile's GDS in a new merge, and its views and the flat checks read the changed tile's views,
+# netlist and parasitics
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/txp_top/eco
+TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/txp_top/eco
+TOP_ECO_FINAL := $(TOP_BUILD)/eco_final
+TOP_ECO_VIEW_DIR := $(TOP_BUILD)/eco_views
+TOP_ECO_VIEWS := $(TOP_ECO_VIEW_DIR)/txp_top.lef $(TOP_ECO_VIEW_DIR)/txp_top_ss.lib $(TOP_ECO_VIEW_DIR)/txp_top_tt.lib \
+  $(TOP_ECO_VIEW_DIR)/txp_top_ff.lib
+TOP_ECO_TILE_SETTINGS = TOP_TILE_LEF=$(TILE_ECO_VIEW_DIR)/txp_tile.lef TOP_TILE_GDS=$(TILE_ECO_FINAL)/txp_tile.gds \
+  TOP_TILE_LIB_SS=$(TILE_ECO_VIEW_DIR)/txp_tile_ss.lib TOP_TILE_LIB_TT=$(TILE_ECO_VIEW_DIR)/txp_tile_tt.lib \
+  TOP_TILE_LIB_FF=$(TILE_ECO_VIEW_DIR)/txp_tile_ff.lib
+TOP_ECO_FLOW = $(MAKE) $(TOP_FLOW_ARGS) FLOW_VARIANT=eco $(TOP_ECO_TILE_SETTINGS)
+
+.PHONY: top-eco-final top-eco-views top-eco-flat top-eco-insertion
+
+top-eco-final: $(TOP_ECO_FINAL)/txp_top.gds $(TOP_ECO_FINAL)/txp_top.png
+
+$(TOP_ECO_FINAL)/txp_top.gds: $(TOP_FINAL_FILES) $(TILE_ECO_FINAL)/txp_tile.gds $(TILE_ECO_VIEW_DIR)/txp_tile.lef
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_ECO_FINAL)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/
+	$(TOP_ECO_FLOW) do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.gds $@
+
+$(TOP_ECO_FINAL)/txp_top.png: $(TOP_ECO_FINAL)/txp_top.gds $(TOP_SCRIPTS)/top_final_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(TOP_ECO_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(TOP_SCRIPTS)/top_final_picture.tcl RUN_LOG_NAME_STEM=6_9_top_picture \
+	  PICTURE_DEF=$(TOP_FINAL)/txp_top.def PICTURE_FILE=$@ > /dev/null
+	@ls $@
+
+top-eco-views: $(TOP_ECO_VIEWS)
+
+top_eco_view = $(TOP_ECO_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views.tcl RUN_LOG_NAME_STEM=6_8_top_views_$(1) \
+	  VIEW_DIR=$(TOP_ECO_VIEW_DIR) VIEW_NAME=$(1) VIEW_LIBRARIES='$(2)' VIEW_SDC=$(TOP_SDC) $(3) > /dev/null \
+	  || { tail -20 $(TOP_ECO_LOGS)/6_8_top_views_$(1).log; exit 1; }
+
+$(TOP_ECO_VIEWS) &: $(TOP_ECO_FINAL)/txp_top.gds $(TOP_SCRIPTS)/top_views.tcl $(TOP_SDC) $(TILE_ECO_VIEWS)
+	@mkdir -p $(TOP_ECO_VIEW_DIR)
+	$(call top_eco_view,ss,$(TOP_FLAT_SS_LIBS) $(TILE_ECO_VIEW_DIR)/txp_tile_ss.lib,VIEW_LEF=1)
+	$(call top_eco_view,tt,$(TOP_FLAT_TT_LIBS) $(TILE_ECO_VIEW_DIR)/txp_tile_tt.lib)
+	$(call top_eco_view,ff,$(TOP_FLAT_FF_LIBS) $(TILE_ECO_VIEW_DIR)/txp_tile_ff.lib)
+	@grep -h "^top_views:" $(TOP_ECO_LOGS)/6_8_top_views_*.log
+
+# Flat timing and insertion over the changed tile's netlist and parasitics
+TOP_ECO_FLAT_SETTINGS = TOP_TILE_NETLIST=$(TILE_ECO_FINAL)/txp_tile.v TOP_FLAT_TILE_SPEF=$(TILE_ECO_FINAL)/txp_tile.spef \
+  TOP_FLAT=$(TOP_BUILD)/eco_flat
+top-eco-flat: $(TILE_ECO_FINAL_FILES)
+	$(MAKE) --no-print-directory top-flat $(TOP_ECO_FLAT_SETTINGS)
+
+top-eco-insertion: $(TILE_ECO_FINAL_FILES)
+	$(MAKE) --no-print-directory top-insertion $(TOP_ECO_FLAT_SETTINGS)
