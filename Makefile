@@ -11,6 +11,11 @@ include tools/flow.mk
 include tools/top.mk
 include tools/sim.mk
 
+# the negative-variance change, as a patch applied to a copy
+include eco/eco.mk
+include tools/eco_sim.mk
+include tools/eco_test.mk
+
 .PHONY: help model vectors test ci signoff-ci early floorplan-check slvt-check slvt-final check-tests \
   signoff signoff-tile signoff-top
 
@@ -65,7 +70,16 @@ check-tests: tile-place top-place tile-final
 	$(MAKE) --no-print-directory fourstate-bad-input isolation-bad-input bench-extremes-bad-input tile-slice-test \
 	  scanflush-tile-bad-input scanflush-description-bad-input
 
-ci: test signoff-ci tile-ci tile-equiv early floorplan-check slvt-check scanflush-tile check-tests
+# The negative-variance change: the patched tree's model, benches and directed test, each bench with
+# its bad input, and the sign-off checks of the changed levels that need only the sources
+.PHONY: eco-test eco-signoff-ci eco-record eco-scanflush spare-pictures
+eco-test: eco-model eco-bench eco-bench-bad-input eco-directed eco-directed-bad-input
+
+eco-signoff-ci: eco-tree
+	signoff run signoff/txp_tile_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_txp_tile_eco
+	signoff run signoff/txp_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_txp_top_eco
+
+ci: test signoff-ci tile-ci tile-equiv early floorplan-check slvt-check scanflush-tile check-tests eco-test eco-signoff-ci
 
 # Full rebuild and sign-off of both levels, the tile first.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
@@ -81,8 +95,34 @@ slvt-final: tile-final top-final
 	$(PYTHON) scripts/slvt_share.py build/txp_tile/final/txp_tile.def
 	$(PYTHON) scripts/slvt_share.py build/txp_top/final/txp_top.def
 
-signoff: signoff-top scanflush-tile scanflush-top top-flat top-insertion floorplan-check slvt-check slvt-final \
-  decap-budget power-breakdown handoff
+# The changed levels: the tile changed in metal on the routed base, and the base top over it
+signoff-tile-eco: signoff-tile eco-tree tile-eco-synth tile-eco-final
+	signoff run signoff/txp_tile_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/txp_tile_eco $(SIGNOFF_ARGS)
+
+signoff-top-eco: signoff-top signoff-tile-eco top-eco-final top-eco-views
+	signoff run signoff/txp_top_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/txp_top_eco $(SIGNOFF_ARGS)
+
+# What the change took and touched, from the base's and the changed tile's routed DEFs
+eco-record: tile-eco-final
+	@mkdir -p build/eco
+	$(PYTHON) scripts/eco_record.py --base build/txp_tile/final/txp_tile.def --changed build/txp_tile/eco_final/txp_tile.def \
+	  | tee build/eco/record.txt
+
+# Scan flush through the changed tile alone and under the top
+ECO_SCAN = SCAN_TILE_NETLIST=build/txp_tile/eco_final/txp_tile.v SCAN_TILE_DEF=build/txp_tile/eco_final/txp_tile.def \
+  SCAN_BUILD=build/checks/eco_scan
+eco-scanflush: tile-eco-final top-final
+	$(MAKE) --no-print-directory scanflush-tile scanflush-top $(ECO_SCAN)
+
+# Placed cells of each level with the spare cells marked
+spare-pictures: tile-final top-final
+	$(PYTHON) scripts/spare_picture.py --def build/txp_tile/final/txp_tile.def --lef $(DECAP_LEFS) --width 300 \
+	  --output runs/txp_tile_spares.png
+	$(PYTHON) scripts/spare_picture.py --def build/txp_top/final/txp_top.def --lef $(DECAP_LEFS) build/txp_tile/views/txp_tile.lef \
+	  --width 1200 --output runs/txp_top_spares.png
+
+signoff: signoff-top signoff-top-eco scanflush-tile scanflush-top top-flat top-insertion floorplan-check slvt-check \
+  slvt-final decap-budget power-breakdown eco-record eco-scanflush top-eco-flat top-eco-insertion handoff
 
 # Capacitance and leakage of the kit's decap cells by circuit simulation, into the table that the
 # levels' decap settings quote
@@ -134,24 +174,25 @@ drc-windows-top:
 	done
 	$(call drc_windows,txp_top,$(DRC_SEEDS_TOP)) || test $$? = 2
 
-# Hand-off views of both levels for chip integration: GDS, LEF, Liberty at SS, TT
-# and FF, netlist, SPEF, the SDC of each mode and the scan chains in STIL, with
-# their checksums. The scan descriptions are made once both levels are final.
+# Hand-off views of both levels for chip integration, from the changed tile and
+# the top over it: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of
+# each mode and the scan chains in STIL, with their checksums. The scan
+# descriptions are made once both levels are final.
 HANDOFF := build/handoff
+ECO_SCAN_DESCRIPTIONS = build/checks/eco_scan/txp_tile.stil build/checks/eco_scan/txp_top.stil
 .PHONY: handoff
-handoff: tile-final top-final top-views handoff-sdc
-	$(MAKE) --no-print-directory $(SCAN_DESCRIPTIONS)
+handoff: tile-eco-final top-eco-final top-eco-views handoff-sdc
+	$(MAKE) --no-print-directory $(ECO_SCAN_DESCRIPTIONS) $(ECO_SCAN)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/txp_tile $(HANDOFF)/txp_top
-	cp $(TILE_FINAL)/txp_tile.gds $(TILE_FINAL)/txp_tile.v $(HANDOFF)/txp_tile/
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/txp_tile/txp_tile.spef
-	cp $(addprefix build/txp_tile/views/,txp_tile.lef txp_tile_ss.lib txp_tile_tt.lib txp_tile_ff.lib) $(HANDOFF)/txp_tile/
+	cp $(TILE_ECO_FINAL)/txp_tile.gds $(TILE_ECO_FINAL)/txp_tile.v $(TILE_ECO_FINAL)/txp_tile.spef $(HANDOFF)/txp_tile/
+	cp $(addprefix $(TILE_ECO_VIEW_DIR)/,txp_tile.lef txp_tile_ss.lib txp_tile_tt.lib txp_tile_ff.lib) $(HANDOFF)/txp_tile/
 	cp $(HANDOFF_SDC_DIR)/txp_tile_func.sdc $(HANDOFF_SDC_DIR)/txp_tile_shift.sdc $(HANDOFF)/txp_tile/
-	cp $(SCAN_BUILD)/txp_tile.stil $(HANDOFF)/txp_tile/
-	cp $(TOP_FINAL)/txp_top.gds $(TOP_FINAL)/txp_top.v $(TOP_FINAL)/txp_top.spef $(HANDOFF)/txp_top/
-	cp $(addprefix $(TOP_VIEW_DIR)/,txp_top.lef txp_top_ss.lib txp_top_tt.lib txp_top_ff.lib) $(HANDOFF)/txp_top/
+	cp build/checks/eco_scan/txp_tile.stil $(HANDOFF)/txp_tile/
+	cp $(TOP_ECO_FINAL)/txp_top.gds $(TOP_FINAL)/txp_top.v $(TOP_FINAL)/txp_top.spef $(HANDOFF)/txp_top/
+	cp $(addprefix $(TOP_ECO_VIEW_DIR)/,txp_top.lef txp_top_ss.lib txp_top_tt.lib txp_top_ff.lib) $(HANDOFF)/txp_top/
 	cp $(HANDOFF_SDC_DIR)/txp_top_func.sdc $(HANDOFF_SDC_DIR)/txp_top_shift.sdc $(HANDOFF)/txp_top/
-	cp $(SCAN_BUILD)/txp_top.stil $(HANDOFF)/txp_top/
+	cp build/checks/eco_scan/txp_top.stil $(HANDOFF)/txp_top/
 	cd $(HANDOFF) && sha256sum txp_tile/* txp_top/* > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
 	$(MAKE) --no-print-directory views-check
