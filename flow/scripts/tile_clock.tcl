@@ -2,7 +2,11 @@
 
 # Find the arrival at each register clock pin, midway between early and late, as the port budgets count it.
 # Clock gates are not sinks of the tree and are left out.
+# The arrivals are read with the drive that the top's tree gives the clk pin, an inverter of its taps. The
+# constraints' port driver is far weaker, and with it the tile read its registers 6 ps later than flat
+# timing at the top did (release 1.3's base), so the window held in the tile and failed at the top.
 proc register_arrivals {corner} {
+  set_driving_cell -lib_cell $::env(TILE_CLOCK_PIN_DRIVER) -pin Y [get_ports clk]
   set arrivals {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue

@@ -23,9 +23,9 @@ set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 # Resize the buffers of the common trunk where the tree leaves the registers' arrivals at the slow
 # corner outside the band that the steps below and routing need: 5 ps over the window's bottom and
 # 10 ps under its top. The tree builder can put a weak buffer on the trunk and hang every register one
-# level deeper (release 1.3's base: 9 levels for 8, and 11 ps later). Each trunk buffer has a single
-# load, so another size moves every register alike and costs no skew. One size change at a time is
-# kept, the one that leaves the least outside the band, while it leaves less than before.
+# level deeper. Each trunk buffer has a single load, so another size moves every register alike and
+# costs no skew. One size change at a time is kept, the one that leaves the least outside the band,
+# while it leaves less than before.
 proc band_miss {range band_low band_high} {
   lassign $range low high
   return [expr {max(0.0, $high - $band_high) + max(0.0, $band_low - $low)}]

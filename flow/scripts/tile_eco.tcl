@@ -54,7 +54,40 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # Where every corner meets the hold margin, only setup is repaired, because this session's hold
 # repair pads port paths that the check per corner finds met.
-if {$::env(ECO_REPAIR) && $::env(ECO_HOLD_EXTRA) > 0} {
+# Where the checks per corner found only a few hold ends short and no setup end, each such end gets a
+# delay cell in front of it. A repair of the whole session with the hold aim raised pads every path
+# near the aim: one end 3.5 ps short brought 444 hold buffers in release 1.3's base.
+set hold_pins {}
+set setup_ends 0
+foreach corner {ss tt ff} {
+  set path $::env(RESULTS_DIR)/5_route_$corner.ends.pins
+  if {![file exists $path]} continue
+  set in [open $path]
+  foreach line [split [read $in] \n] {
+    lassign $line kind pin
+    if {$kind eq "max"} {
+      incr setup_ends
+    } elseif {$kind eq "min" && $pin ni $hold_pins} {
+      lappend hold_pins $pin
+    }
+  }
+  close $in
+}
+set targeted [expr {$::env(ECO_REPAIR) && $setup_ends == 0 && [llength $hold_pins] > 0 && [llength $hold_pins] <= 20}]
+foreach pin $hold_pins {
+  if {[get_pins -quiet $pin] eq ""} {
+    set targeted 0
+  }
+}
+if {$targeted} {
+  set delayed 0
+  foreach pin $hold_pins {
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(TILE_HOLD_DELAY_CELL) \
+      -buffer_name hold_end_$delayed -net_name hold_end_$delayed
+    incr delayed
+  }
+  puts "tile_eco: $delayed hold ends delayed by $::env(TILE_HOLD_DELAY_CELL)"
+} elseif {$::env(ECO_REPAIR) && $::env(ECO_HOLD_EXTRA) > 0} {
   set ::env(HOLD_SLACK_MARGIN) [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_HOLD_EXTRA)}]
   repair_timing_helper
 } elseif {$::env(ECO_REPAIR)} {

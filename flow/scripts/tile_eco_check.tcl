@@ -23,10 +23,15 @@ read_spef $::env(RESULTS_DIR)/5_route.spef
 # Count the ends that miss setup or hold by the tile's margins
 set hold_margin $::env(TILE_HOLD_MARGIN)
 set ends 0
+set end_pins {}
 foreach {kind margin} [list max $::env(TILE_SETUP_MARGIN) min $hold_margin] {
   utl::redirectStringBegin
   report_checks -path_delay $kind -format end -group_path_count 100000 -slack_max [expr {$margin - 0.001}]
-  incr ends [llength [regexp -all -inline -line {^\S+ \(\S+\)\s+\S+\s+\S+\s+-?[\d.]+} [utl::redirectStringEnd]]]
+  set lines [regexp -all -inline -line {^\S+ \(\S+\)\s+\S+\s+\S+\s+-?[\d.]+} [utl::redirectStringEnd]]
+  incr ends [llength $lines]
+  foreach line $lines {
+    lappend end_pins "$kind [lindex $line 0]"
+  }
 }
 set setup [worst_slack -max]
 set hold [worst_slack -min]
@@ -36,6 +41,9 @@ puts [format "tile_eco: %s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps; %d 
 # Hand the count and the hold shortfall to the repair round
 set out [open $::env(ECO_ENDS) w]
 puts $out "$ends [expr {max(0.0, $hold_margin - $hold)}]"
+close $out
+set out [open $::env(ECO_ENDS).pins w]
+puts -nonewline $out [join $end_pins \n]
 close $out
 
 # Take out the hold buffers that the extracted wires show to be spare: each one, slackest first, whose

@@ -59,6 +59,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export TILE_CLOCK_WINDOW = 200 240
 export TILE_CLOCK_ROOT_CELL = BUFx2_ASAP7_75t_L
+# The cell that drives the clk pin in the top, a tap of its H-tree, for reading the insertion
+export TILE_CLOCK_PIN_DRIVER = INVx13_ASAP7_75t_L
 # Clock gates of registers that only drive output ports, whose branches the tree step delays
 export TILE_LATE_CLOCK_GATES = u_output.u_out_gate.u_icg
 export LAYER_PARASITICS_FILE = $(TILE_SCRIPTS)/tile_rc.tcl
@@ -74,6 +76,8 @@ export POST_CTS_TCL = $(TILE_SCRIPTS)/tile_cts.tcl
 # on the port registers' own branch, whose common path then earns up to 5 ps that sign-off's sessions of
 # one corner each do not give, so the repairs aim 5 ps further.
 export TILE_HOLD_MARGIN = 5
+# The delay cell that the repair round after routing puts in front of a few hold ends short of the margin
+export TILE_HOLD_DELAY_CELL = HB3xp67_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 # Setup at SS must keep 15 ps at sign-off and in flat timing, which reads the tile's paths as the routed
 # check does. The repairs aim 5 ps further, and the routed check repairs what falls short of 15 ps.
