@@ -15,6 +15,7 @@ include tools/sim.mk
 include eco/eco.mk
 include tools/eco_sim.mk
 include tools/eco_test.mk
+include tools/extremes_ports.mk
 
 .PHONY: help model vectors test ci signoff-ci early floorplan-check slvt-check slvt-final check-tests \
   signoff signoff-tile signoff-top
@@ -34,7 +35,7 @@ model:
 vectors:
 	$(PYTHON) model/gen_vectors.py --check
 
-test: model vectors bench-multipliers bench-counters bench-extremes fourstate isolation
+test: model vectors bench-multipliers bench-counters bench-extremes bench-extremes-ports fourstate isolation
 
 # Sign-off checks that need only the sources; coverage since the RTL freeze
 signoff-ci:
@@ -67,7 +68,8 @@ check-tests: tile-place top-place tile-final
 	sh tests/slvt/bad_share.sh build/txp_tile/place/txp_tile.def
 	sh tests/drc/bad_windows.sh
 	sh tests/power/bad_table.sh
-	$(MAKE) --no-print-directory fourstate-bad-input isolation-bad-input bench-extremes-bad-input tile-slice-test \
+	$(MAKE) --no-print-directory fourstate-bad-input isolation-bad-input bench-extremes-bad-input \
+	  bench-extremes-ports-bad-input tile-slice-test \
 	  scanflush-tile-bad-input scanflush-description-bad-input
 
 # The negative-variance change: the patched tree's model, benches and directed test, each bench with
@@ -114,6 +116,11 @@ ECO_SCAN = SCAN_TILE_NETLIST=build/txp_tile/eco_final/txp_tile.v SCAN_TILE_DEF=b
 eco-scanflush: tile-eco-final top-final
 	$(MAKE) --no-print-directory scanflush-tile scanflush-top $(ECO_SCAN)
 
+# The block's power with each tile at its own activity in the top's workload, beside sign-off's figure
+.PHONY: power-tiles
+power-tiles: signoff-top
+	$(MAKE) --no-print-directory -f tools/power_tiles.mk -j 8 power-tiles
+
 # Placed cells of each level with the spare cells marked
 spare-pictures: tile-final top-final
 	$(PYTHON) scripts/spare_picture.py --def build/txp_tile/final/txp_tile.def --lef $(DECAP_LEFS) --width 300 \
@@ -122,7 +129,7 @@ spare-pictures: tile-final top-final
 	  --width 1200 --output runs/txp_top_spares.png
 
 signoff: signoff-top signoff-top-eco scanflush-tile scanflush-top top-flat top-insertion floorplan-check slvt-check \
-  slvt-final decap-budget power-breakdown eco-record eco-scanflush top-eco-flat top-eco-insertion handoff
+  slvt-final decap-budget power-breakdown power-tiles eco-record eco-scanflush top-eco-flat top-eco-insertion handoff
 
 # Capacitance and leakage of the kit's decap cells by circuit simulation, into the table that the
 # levels' decap settings quote

@@ -22,6 +22,14 @@ lef = "build/txp_tile/eco_views/txp_tile.lef"
 gds = "build/txp_tile/eco_final/txp_tile.gds"
 lib = { slow = "build/txp_tile/eco_views/txp_tile_ss.lib", typical = "build/txp_tile/eco_views/txp_tile_tt.lib", fast = "build/txp_tile/eco_views/txp_tile_ff.lib" }
 
+# The extreme track bench judged at the top's ports alone, so that the mutant runs on the netlist can
+# use it: every tile's result flags each set by one result alone, each record checked against the model
+[[extra_bench]]
+top = "txp_top_extremes_ports_tb"
+files = ["build/eco/tree/tb/txp_ref_pkg.sv", "tests/extremes/txp_top_extremes_ports_tb.sv"]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
