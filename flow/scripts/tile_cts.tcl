@@ -135,6 +135,56 @@ dict for {net pins} $early {
 estimate_parasitics -placement
 report_insertion "tile_cts: [llength [concat {*}[dict values $early]]] early registers on $lifted leaves delayed,"
 
+# Upsize the clock buffers behind the registers that the tree left within 15 ps of the window's top at
+# the slow corner, up to their clock gate. Routing and the top's drive raised the latest arrival by up to
+# 11 ps over this step's estimate, and in release 1.3's base the latest were the sixteen registers of one
+# table word behind a gate whose subtree starts with a BUFx4. A size step is kept where it lowers the
+# latest arrival and leaves the earliest in the window's band.
+set late_limit [expr {$window_high - 15}]
+set late_steps 0
+foreach round {1 2 3} {
+  set buffers {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
+    utl::redirectStringBegin
+    report_arrival -scene slow -digits 3 $pin
+    set text [utl::redirectStringEnd]
+    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> arrival_early arrival_late] ||
+        ($arrival_early + $arrival_late) / 2.0 <= $late_limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set level 0} {$level < 3} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getName] ni $sizes} break
+      if {[$inst getName] ni $buffers} {
+        lappend buffers [$inst getName]
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  if {$buffers eq {}} break
+  set changed 0
+  foreach name $buffers {
+    lassign [spread_slow] low high
+    set size [[[ord::get_db_block] findInst $name] getMaster]
+    set index [lsearch -exact $sizes [$size getName]]
+    if {$index + 1 >= [llength $sizes]} continue
+    replace_cell $name [lindex $sizes [expr {$index + 1}]]
+    estimate_parasitics -placement
+    lassign [spread_slow] new_low new_high
+    if {$new_high < $high && $new_low >= [lindex $band 0]} {
+      incr changed
+      incr late_steps
+    } else {
+      replace_cell $name [$size getName]
+      estimate_parasitics -placement
+    }
+  }
+  if {$changed == 0} break
+}
+report_insertion "tile_cts: $late_steps size steps behind the latest registers,"
+
 # Time the ports against the built tree, by the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
