@@ -65,6 +65,8 @@ $(SCAN_BUILD)/txp_tile.stil: | tile-final
 check-tests: tile-place top-place tile-final
 	sh tests/floorplan/bad_floorplan.sh tile build/txp_tile/place/txp_tile.def
 	sh tests/floorplan/bad_floorplan.sh top build/txp_top/place/txp_top.def
+	sh tests/floorplan/bad_scan.sh tile build/txp_tile/place/txp_tile.def
+	sh tests/floorplan/bad_scan.sh top build/txp_top/place/txp_top.def
 	sh tests/slvt/bad_share.sh build/txp_tile/place/txp_tile.def
 	sh tests/drc/bad_windows.sh
 	sh tests/power/bad_table.sh

@@ -203,19 +203,22 @@ if {[catch {
   check "scan_en port" [expr {[$block findBTerm scan_en] ne "NULL"}] \
     "[expr {[$block findBTerm scan_en] ne {NULL} ? {present} : {missing}}]"
 
-  # Scan flip-flops
+  # Scan flip-flops, the spare cells' unused flip-flops counted apart
   set scan_flops 0
   set other_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
       incr scan_flops
+    } elseif {[string match DFF* $master] && [string match spare_c* [$inst getName]]} {
+      incr spare_flops
     } elseif {[string match DFF* $master]} {
       incr other_flops
     }
   }
   check "full scan" [expr {$scan_flops > 0 && $other_flops == 0}] \
-    "$scan_flops scan flip-flops, $other_flops others"
+    "$scan_flops scan flip-flops, $other_flops others, $spare_flops spare flip-flops aside"
 
   # Tile outline and utilization
   if {[info exists outline_ratio]} {
