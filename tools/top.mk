@@ -290,8 +290,8 @@ top-flat-bad-input: $(TOP_FLAT_INPUTS)
 top-clean:
 	rm -rf $(TOP_BUILD)/synth $(TOP_WORK) $(dir $(TOP_PLACED)) $(TOP_FINAL) $(TOP_FLAT) $(TOP_VIEW_DIR) $(HANDOFF_SDC_DIR)
 
-# The top over the changed tile: its own layout stays as it is, the tiles' cells come from the
-# changed tile's GDS in a new merge, and its views and the flat checks read the changed tile's views,
+# The top over the changed tile: its own layout stays as it is and its DEF is copied, so that the
+# frozen check compares it with the base's, the tiles' cells come from the changed tile's GDS in a new merge, and its views and the flat checks read the changed tile's views,
 # netlist and parasitics
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/txp_top/eco
 TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/txp_top/eco
@@ -315,6 +315,7 @@ $(TOP_ECO_FINAL)/txp_top.gds: $(TOP_FINAL_FILES) $(TILE_ECO_FINAL)/txp_tile.gds 
 	  $(TOP_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/
 	$(TOP_ECO_FLOW) do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.gds $@
+	cp $(TOP_RESULTS)/6_final.def $(TOP_ECO_FINAL)/txp_top.def
 
 $(TOP_ECO_FINAL)/txp_top.png: $(TOP_ECO_FINAL)/txp_top.gds $(TOP_SCRIPTS)/top_final_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_ECO_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
