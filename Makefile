@@ -76,7 +76,7 @@ check-tests: tile-place top-place tile-final
 
 # The negative-variance change: the patched tree's model, benches and directed test, each bench with
 # its bad input, and the sign-off checks of the changed levels that need only the sources
-.PHONY: eco-test eco-signoff-ci eco-record eco-scanflush spare-pictures
+.PHONY: eco-test eco-signoff-ci eco-record eco-scanflush eco-top-unchanged spare-pictures
 eco-test: eco-model eco-bench eco-bench-bad-input eco-directed eco-directed-bad-input
 
 eco-signoff-ci: eco-tree
@@ -112,6 +112,17 @@ eco-record: tile-eco-final
 	$(PYTHON) scripts/eco_record.py --base build/txp_tile/final/txp_tile.def --changed build/txp_tile/eco_final/txp_tile.def \
 	  | tee build/eco/record.txt
 
+# The top over the changed tile must keep every cell and wire of its own. Sign-off's frozen check
+# refuses a start equal to the final layout, so this stands in for it (signoff/pending), and must
+# fail on the changed tile, whose wiring differs from its base.
+eco-top-unchanged: top-eco-final
+	$(PYTHON) scripts/eco_record.py --unchanged --base build/txp_top/final/txp_top.def --changed build/txp_top/eco_final/txp_top.def \
+	  | tee build/eco/top_record.txt
+	! $(PYTHON) scripts/eco_record.py --unchanged --base build/txp_tile/final/txp_tile.def \
+	  --changed build/txp_tile/eco_final/txp_tile.def > build/eco/unchanged_bad_input.txt
+	grep -q "^eco_record: FAIL, 14 cells and nets differ" build/eco/unchanged_bad_input.txt
+	@echo "eco-top-unchanged: the changed tile was caught as changed, as it must"
+
 # Scan flush through the changed tile alone and under the top
 ECO_SCAN = SCAN_TILE_NETLIST=build/txp_tile/eco_final/txp_tile.v SCAN_TILE_DEF=build/txp_tile/eco_final/txp_tile.def \
   SCAN_BUILD=build/checks/eco_scan
@@ -131,7 +142,7 @@ spare-pictures: tile-final top-final
 	  --width 1200 --output runs/txp_top_spares.png
 
 signoff: signoff-top signoff-top-eco scanflush-tile scanflush-top top-flat top-insertion floorplan-check slvt-check \
-  slvt-final decap-budget power-breakdown power-tiles eco-record eco-scanflush top-eco-flat top-eco-insertion handoff
+  slvt-final decap-budget power-breakdown power-tiles eco-record eco-top-unchanged eco-scanflush top-eco-flat top-eco-insertion handoff
 
 # Capacitance and leakage of the kit's decap cells by circuit simulation, into the table that the
 # levels' decap settings quote

@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--base", required=True, help="routed DEF before the change")
     parser.add_argument("--changed", required=True, help="routed DEF after the change")
     parser.add_argument("--units", type=int, default=1000)
+    parser.add_argument("--unchanged", action="store_true",
+                        help="fail unless no cell and no net differs, for a level that must stay as it was")
     args = parser.parse_args()
 
     base_cells, base_nets = read_def(args.base)
@@ -98,6 +100,12 @@ def main():
         master, x, y, orient = changed_cells[instance]
         print(f"eco_record: spare {instance} {master} at ({x / args.units:.3f}, {y / args.units:.3f}) um")
     print(f"eco_record: {len(used)} spares used")
+    if args.unchanged:
+        changes = len(added) + len(removed) + len(moved) + len(resized) + len(rewired) + len(rerouted)
+        if changes:
+            print(f"eco_record: FAIL, {changes} cells and nets differ from {args.base}")
+            sys.exit(1)
+        print(f"eco_record: PASS, no cell and no net differs from {args.base}")
 
 
 if __name__ == "__main__":

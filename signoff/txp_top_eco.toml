@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/txp_top/synth/txp_top.v"
-def = "build/txp_top/final/txp_top.def"
+def = "build/txp_top/eco_final/txp_top.def"
 gds = "build/txp_top/eco_final/txp_top.gds"
 
 [[mode]]
