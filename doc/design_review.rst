@@ -275,6 +275,73 @@ a run of the recovery, and the release 1.2 run closes it.
        hottest squares, on the pin edge, still hold none, since the port
        buffers and isolation gates fill the rows there.
 
+Release 1.3 review
+------------------
+
+The release 1.2 records were read again, and the base of 1.3 was checked as it
+was built. Each finding below is closed by the run that its last column names,
+in the working build of commit 418af79 unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-17
+     - low
+     - The top's setup fell from +40.7 to +31.9 ps between 1.1 and 1.2, and
+       no record said why.
+     - Recorded: the worst path is the carry of the first event counter,
+       ``u_regs.counter[0]`` to ``u_regs.counter[31]``, whose launch
+       register also drives a 34 um scan link; the top laid out again on the
+       new tile views explains the drop, no single 1.2 change
+       (``runs/top-setup-1.2.rst``).
+     - The record's timing trial on the 1.2 files.
+   * - DR-18
+     - medium
+     - Top mutant 31 (tile 5's result flag 7 held at 0) survived sign-off,
+       because the extreme track bench probes the tiles' flags by hierarchy.
+     - A version that judges only the top's ports, listed as an extra bench
+       of both top configurations (11092d9).
+     - ``make bench-extremes-ports`` and its bad input (mutant 31) in
+       ``make test``; the top's sign-off mutant check.
+   * - DR-19
+     - low
+     - The block's power counts each tile with its own random-track run, so
+       the activity that a tile sees in the top is not measured.
+     - ``make power-tiles`` replays each tile's ports from the top's workload
+       on the tile netlist and powers it as sign-off does (11092d9).
+     - On the release 1.2 layout: 46.4 mW for the block against sign-off's
+       150.4 mW, and 166.0 mW for the sixteen tiles while the streams run.
+   * - DR-20
+     - medium
+     - The tile read its clock insertion with the constraints' BUFx2 port
+       driver, about 6 ps later than flat timing at the top, so a tree that
+       met the 200 to 240 ps window alone left it flat (196.6 ps).
+     - The insertion is read with the top's tap cell on ``clk``; the trunk
+       and the buffers behind the latest registers are resized where the
+       tree leaves the band (1f72a30, 418af79, e4be2f4).
+     - ``make top-insertion``: tile registers 204.7 to 235.0 ps behind their
+       pins at SS.
+   * - DR-21
+     - low
+     - One FF hold end 3.5 ps short after routing made the repair round pad
+       the whole session: 444 hold buffers, 1,280 in the tile.
+     - Each of a few short ends gets one HB3xp67 delay cell (1f72a30).
+     - Hold at FF at sign-off (+7.0 ps); 737 hold buffers in the tile
+       (``scripts/cell_breakdown.py``).
+   * - DR-22
+     - low
+     - Sign-off's benches of the changed levels ran from the repository root,
+       where the locked benches open the locked vectors.
+     - The patched tree's benches name the tree's own vectors (e325375,
+       672b432).
+     - ``make eco-bench`` and sign-off's bench check of both changed levels.
+
 Open after sign-off
 -------------------
 

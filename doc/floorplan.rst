@@ -305,6 +305,88 @@ reason above, and 247 the scan links between neighbouring flip-flops of
 different branches (traced on the final netlist of commit 32a8ff5). None of
 them lies on a path between the spine and a tile.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a functional
+change found late can be made in metal alone. The cells are chosen from the
+changes that are likely in this design: gating or forcing a field of the
+record or of a bus with a status condition (AND, OR, NAND, NOR and inverters),
+a correction of a compare or a parity (XOR), a new select between two values
+and a register stage. The kit has no two-input multiplexer, so an AO22 with a
+spare inverter on one select stands in for it. Every cluster holds the same
+sixteen spares and one tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``INVx1``
+     - 2
+   * - ``BUFx2``
+     - 1
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 2 each
+   * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``AO22x1``
+     - 1 each
+   * - ``DFFHQNx1``
+     - 1
+   * - ``TIELOx1``, whose output ties every input of the cluster
+     - 1
+
+Every spare input, the flip-flop's clock pin included, is on the cluster's tie
+net, and every output is left open, so the spares draw only leakage and never
+join the clock tree. The spares are named ``spare_cNN_KIND_I`` and their tie
+nets ``spare_cNN_lo``, and the scripts find them by that pattern. The tile's
+spares use LVT cells like its logic, the top's RVT cells.
+
+The flow creates the clusters after global placement, at the centres below,
+and detailed placement legalizes them with the other cells. The spares and
+their tie nets are dont_touch from then on, so no repair, sizing or buffering
+changes them. The flip-flops are held only after the clock tree is built,
+because the tree builder stops on a dont_touch register. Every figure of cell
+counts in the project states the spares apart from the design's own cells.
+
+The tile's clusters stand one in each cell of a 3 x 5 grid over the core
+(18.0 x 21.6 um cells), and four in each of the two south-east grid cells,
+where the ellipse units, the bin unit and the output register end the
+pipeline and most late changes to the record would land. That gives 21
+clusters, 357 cells or 1.6 % of the tile's own placed cells. A cell anywhere
+in the tile then has a cluster within about 20 um (along x plus along y), and
+a cell of the output end one within about 10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile clusters
+     - Centres (um)
+   * - grid, columns at x = 9.29, 27.32, 45.35
+     - rows at y = 11.36, 33.00, 54.64, 76.28, 97.92, less the two south-east cells
+   * - south-east, two cells split 2 x 2
+     - x = 40.85, 49.86 and y = 5.95, 16.77, 27.59, 38.41
+
+The top's clusters stand along the spine, where all of its own logic is: two
+rows of four at a quarter and three quarters of the spine's height, a pair
+beside the dealer's port registers at the west edge, a pair beside the
+collector's output registers at the east edge, and a pair beside the ring
+node and the register block at the middle. That gives 14 clusters, 238 cells
+or 1.4 % of the top's own placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top clusters
+     - Centres (um)
+   * - spine rows
+     - x = 58.4, 175.2, 292.0, 408.8 at y = 123.39 and 146.07
+   * - dealer, west
+     - x = 20.0 at y = 123.39 and 146.07
+   * - collector, east
+     - x = 447.0 at y = 123.39 and 146.07
+   * - ring node and register block, middle
+     - x = 213.6 and 253.6 at y = 134.73
+
 Power plan
 ----------
 

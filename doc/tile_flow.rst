@@ -210,6 +210,24 @@ the tree is estimated, clock wires are priced as M5, where the tree is routed.
 The platform's clock value is over twice that of M5 and would make the tree
 deeper than it needs to be.
 
+Every arrival that the flow reads for this window is taken with the clk pin
+driven by the top's tap cell, an ``INVx13`` (``TILE_CLOCK_PIN_DRIVER``). With the
+constraints' ``BUFx2`` port driver the tile of the 1.3 base read its registers
+about 6 ps later than flat timing at the top did, so a tree that held the window
+alone left it flat.
+
+Three steps then fit the tree into the window, each only where it is needed.
+If the arrivals lie outside a band 5 ps over the window's bottom and 10 ps under
+its top, one buffer of the common trunk from the pin takes another size, the one
+that leaves the least outside the band. A trunk buffer has a single load, so
+this moves every register alike. Registers left within 5 ps of the bottom get a
+delay buffer on their leaf net. Registers within 15 ps of the top get their
+clock buffers upsized one step at a time, up to their clock gate, where this
+lowers the latest arrival and keeps the earliest in the band. In the 1.3 base
+that took the sixteen registers of one table word, behind a gate whose subtree
+started with a ``BUFx4``, from 229.1 to 226.1 ps at the estimate, and the routed
+tile reads 201.7 to 231.6 ps.
+
 The port budgets count from the registers' mean arrival, so the constraints are
 read again once the tree stands, and the timing repair follows. The ports then
 refer to a register near the mean, as the Tile port budgets document describes.
@@ -225,6 +243,12 @@ session the port budgets can refer to a register on the port registers' own
 branch, and the common path then earns up to 5 ps that sign-off's sessions of
 one corner each do not give. A first run that aimed at 5 ps came out at 0.02 ps
 in sign-off at FF.
+
+After routing, each corner is checked in a session of its own. Where only a
+few hold ends (at most 20) fall short of the 5 ps margin and no setup end does,
+each such end gets one ``HB3xp67`` delay cell in front of it. A repair of the
+whole session with a raised aim, as at release 1.2, padded every path near the
+aim: in the 1.3 base one end 3.5 ps short brought 444 hold buffers.
 
 Of the 2,187 hold buffers, 1,480 sit on input port paths and 516 on output port
 paths, whose early budgets ask for 40 ps and 65 ps. Most of the others delay the

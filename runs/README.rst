@@ -190,3 +190,23 @@ something has a record beside this file.
      - tile 779, top 330 (derated capacity only)
      - 0
      - tile 3,758, top 2,234
+   * - base-1.3
+     - tile and top
+     - 418af79, working build
+     - both levels rebuilt with spare cells to GDS; sign-off of each (SIGNOFF PASS), flat timing, insertion, scan flush, floorplan and SLVT checks, ``make power-tiles``
+     - tile +54.6, top +45.9 (sign-off); flat +33.1
+     - 0
+     - tile +7.0, top +9.9 (sign-off); flat +7.5
+     - tile 574, top 1,623 (derated capacity only)
+     - 0
+     - tile 3,774, top 2,258
+   * - eco-1.3
+     - changed tile, and the top over it
+     - 418af79, working build
+     - the metal-only change on the routed base tile, its sign-off and the top's over it, flat timing and insertion, scan flush
+     - tile +54.6 (sign-off); flat +33.1
+     - 0
+     - tile +7.0 (sign-off); flat +7.5
+     - no new global route
+     - 0
+     - tile 3,774

@@ -13,6 +13,54 @@ the register ring that loads the coefficient tables and reads the counters.
 
 <img src="runs/txp_top.png" alt="txp_top layout" width="480"> <img src="runs/txp_tile.png" alt="txp_tile layout" width="120">
 
+## Release 1.3, in progress
+
+Release 1.3 adds spare cells to the base layers of both levels and makes the
+first functional change in metal alone: a record whose status bit 2
+(negative variance) is set touches no correlator bin, so its mask is zero and
+its status bit 5 is set. The base keeps the locked RTL of 1.2. The change is
+the patch [eco/negative_variance.patch](eco/negative_variance.patch), which
+`make eco-tree` applies to a copy, and the routed base tile takes it with five
+of its spare cells and 14 rerouted nets, no cell added, moved, resized or
+removed ([runs/eco-1.3.rst](runs/eco-1.3.rst)). The notes are in
+[doc/release-1.3.rst](doc/release-1.3.rst), and the spare plan in the
+floorplan document's Spare cells section.
+
+Release 1.3 is not released yet. From the sources of commit 418af79, in a
+working build, the four configurations gave:
+
+| Configuration | Verdict | Run |
+|---|---|---|
+| `signoff/txp_tile.toml`, base tile | SIGNOFF PASS, 28 passed | working build of 418af79 |
+| `signoff/txp_top.toml`, base top | SIGNOFF PASS, 29 passed (`--record`) | working build of 418af79 |
+| `signoff/txp_tile_eco.toml`, changed tile | SIGNOFF PASS, 28 passed (`--record`) | working build of 418af79 |
+| `signoff/txp_top_eco.toml`, changed top | SIGNOFF FAIL, 28 passed, failed frozen and goals only: the frozen check stops on a start equal to the final layout, which the top must be (pending as `tool:` items, `make eco-top-unchanged` stands in); the run again with the pending rows did not finish in this session | working build of 418af79 |
+
+The base tile's run was made without `--record`, so runs/signoff.csv keeps
+release 1.2's tile row, within 2% of which it passed. The release run (one
+`make signoff SIGNOFF_ARGS=--record` in a clean clone), the `--release` runs
+and the further drc draws are still to be made.
+
+<img src="runs/txp_top_spares.png" alt="txp_top placed cells, spares in red" width="480"> <img src="runs/txp_tile_spares.png" alt="txp_tile placed cells, spares in red" width="120">
+
+| Figure | Release 1.2 (e3aec27) | 1.3 base | 1.3 changed |
+|---|---|---|---|
+| spare cells, tile / top | none | 357 in 21 clusters / 238 in 14 clusters (1.6% / 1.4%) | 5 of the tile's used |
+| tile placed cells, the design's own | 22,938 (target at most 22,800, missed) | 22,714 (met), 23,071 with spares | the same |
+| hold buffers per tile | 974 | 737 | 737 |
+| top placed cells, the design's own | 17,045 | 17,018, 17,256 with spares | the same |
+| tile setup SS / hold FF | +50.9 / +8.4 ps | +54.6 / +7.0 ps | +54.6 / +7.0 ps |
+| top setup SS / hold FF | +31.9 / +8.4 ps | +45.9 / +9.9 ps | +45.9 / +9.9 ps |
+| flat `func` setup SS / hold FF | +23.2 / +7.4 ps | +33.1 / +7.5 ps | +33.1 / +7.5 ps |
+| flat `shift` setup SS / hold FF | +293.5 / +7.4 ps | +161.9 / +7.5 ps | +161.1 / +7.5 ps |
+| insertion, every register, SS | 494.6 to 536.2 ps | 503.9 to 544.4 ps | the same |
+| power at the workload | 150.4 mW | 150.0 mW | 150.0 mW |
+| power, each tile at its own activity (`make power-tiles`) | 46.4 mW | 46.1 mW | not run |
+| static IR, top VDD / VSS | 0.90% / 1.11% | 0.88% / 1.02% | passed (figures as the base's run) |
+| top mutants, all / control | 29 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | passed (30 and 20 drawn) |
+| global route overflow, tile / top | 779 / 330 | 574 / 1,623 (open; see the release notes) | no new global route |
+| change: nets rerouted, cells changed | | | 14, none |
+
 ## Release 1.2
 
 Release 1.2 is commit e3aec27. At that commit one
@@ -128,9 +176,10 @@ another run.
   hottest squares on the pin edge hold none, since the port buffers and
   isolation gates fill the rows there. No dynamic drop analysis was run: no
   tool on this machine performs one.
-- Mutant 31 of the top (tile 5's result flag 7 held at 0) survives sign-off's
-  mutant check: the top's workload raises no flag of result 7 in tile 5. The
-  tile's sign-off catches every result-flag mutant of the tile. The extreme track bench (`make bench-extremes`, in `make test`, added after the release commit at 9912975) catches it on the RTL by a record mismatch, but it probes the tiles' flag registers by hierarchy, so sign-off's mutant runs on the flattened netlist cannot use it.
+- Mutant 31 of the top (tile 5's result flag 7 held at 0) survived the
+  sign-off of release 1.2. In the 1.3 runs the extreme track bench judged at
+  the top's ports (`make bench-extremes-ports`), an extra bench of both top
+  configurations, catches it.
 - Control mutant 109 of the top (bit 27 of an event counter held at 0)
   survives sign-off's mutant check: no bench run within its time reaches 2^27
   events, and the counters have no load path. `make bench-counters`, which
@@ -139,9 +188,13 @@ another run.
 - The top's IR figure rests on the bump model in the floorplan document (16 um
   bumps on a 50 um grid for each rail). The run with one feed point a bump was
   made at release 1.1 only (1.70% and 1.54%, over the top's 1.5% share).
-- The tile's power is measured on its own random-track workload, so how busy
-  each tile is in the top's workload, and what the `in_data` isolation saves
-  in the tiles that take no track, is not seen.
+- Sign-off measures the tile's power on its own random-track workload.
+  `make power-tiles` gives the estimate with each tile at its own activity in
+  the top's workload: 46.1 mW for the 1.3 base against sign-off's 150.0 mW,
+  and 165.5 mW for the sixteen tiles while the streams run
+  ([scripts/power_tiles/README.rst](scripts/power_tiles/README.rst)).
+- Release 1.3's top overflow rose to 1,623 tracks, spread along the spine
+  ([doc/release-1.3.rst](doc/release-1.3.rst)).
 - The timing views leave out exceptions with `-to` or `-through` points, so the
   top's `func` view is tighter on `scan_out` than its SDC.
 - `scan_en` is held by case analysis in both modes, so its own transitions are
@@ -155,7 +208,9 @@ another run.
     make tile-final # the tile to GDS, with its LEF and SS, TT and FF Liberty views
     make top-final  # the top to GDS
     make handoff    # GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC and STIL scan chains of both levels in build/handoff
-    make signoff    # both levels rebuilt to GDS, then the sign-off command and the project's own checks, then the hand-off with its pin check
+    make eco-tree   # the negative-variance patch applied to a copy in build/eco/tree
+    make eco-test   # the patched tree's model, benches at 6, 8 and 10 multipliers and the directed bench, each with its bad input
+    make signoff    # both levels rebuilt to GDS, the changed tile and the top over it, the sign-off command on all four and the project's own checks, then the hand-off of the changed levels with its pin check
                     # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
     make drc-windows-tile drc-windows-top  # after make signoff: sign-off's drc with further seeds, and the windows that all seeds read
     make decap-cells    # the decap cells' capacitance and leakage by circuit simulation, into runs/decap-cells.csv
@@ -178,7 +233,8 @@ equivalence tools, with their versions and the steps that each runs, are in
 | `model/` | the Python reference model, its self-checks and the vector generator |
 | `tests/` | vector sets (`cases/`) and the bad-input tests of the project's own checks |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
-| `flow/` | layout settings and scripts: floorplan, power grid, scan, slices, clock tree, routing, ECO |
+| `flow/` | layout settings and scripts: floorplan, power grid, scan, slices, spare cells, clock tree, routing, repair rounds and the metal-only change |
+| `eco/` | the negative-variance change as a patch, and the make steps that apply it to a copy |
 | `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, flat timing, clock insertion and the offsets across the tile's edge, hand-off view pins, DRC window coverage; the decap cell simulation, the decoupling report, the cell and power breakdowns |
 | `signoff/` | the sign-off configurations, the specification's locked limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
