@@ -15,7 +15,7 @@ exactly, and the goals read the figures that frozen does not measure then.
 ``signoff/pending`` lists both as ``tool:`` items, and ``make
 eco-top-unchanged`` stands in: it finds no cell and no net of the top changed
 against the base's DEF, and fails on the changed tile. The changed top's run
-with the pending rows in place did not finish in this session. Also
+with the pending rows in place was stopped unfinished at the end of this session. Also
 the release run, one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone,
 the ``--release`` runs and the further drc draws are still to be made.
 Release 1.2 (e3aec27) stays the current release and stays buildable from its

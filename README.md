@@ -36,6 +36,11 @@ working build, the four configurations gave:
 | `signoff/txp_tile_eco.toml`, changed tile | SIGNOFF PASS, 28 passed (`--record`) | working build of 418af79 |
 | `signoff/txp_top_eco.toml`, changed top | SIGNOFF FAIL, 28 passed, failed frozen and goals only: the frozen check stops on a start equal to the final layout, which the top must be (pending as `tool:` items, `make eco-top-unchanged` stands in); the run again with the pending rows did not finish in this session | working build of 418af79 |
 
+Continuous integration (`bash .ci/run` on a clean clone of 1c51b04, with an
+empty home folder) passed in 16 min 20 s; it now also runs the patched tree's
+model, benches and directed test with their bad inputs, and sign-off's lock,
+design and bench checks on both changed configurations.
+
 The base tile's run was made without `--record`, so runs/signoff.csv keeps
 release 1.2's tile row, within 2% of which it passed. The release run (one
 `make signoff SIGNOFF_ARGS=--record` in a clean clone), the `--release` runs
