@@ -31,9 +31,12 @@ NAME_GROUPS = (
 )
 GROUPS = (
     "clock tree", "flip-flops and clock gates", "hold buffers", "repeaters",
-    "port buffers", "other logic", "macros", "physical cells",
+    "port buffers", "other logic", "spare cells", "macros", "physical cells",
 )
 UNNAMED_NET = re.compile(r"^(_\d+_|net\d+)$")
+# Spare cells and their tie cells (flow/scripts/spare_cells.tcl): a spare's inputs are tied and its
+# output is left open, so the netlist names no output pin of it
+SPARE = re.compile(r"^spare_c\d+_")
 
 
 class InputError(Exception):
@@ -210,6 +213,8 @@ def group_of(name, cell, macros):
         return "physical cells"
     if cell in macros:
         return "macros"
+    if SPARE.match(base_name(name)):
+        return "spare cells"
     if SEQUENTIAL.match(cell):
         return "flip-flops and clock gates"
     base = base_name(name)
@@ -236,6 +241,7 @@ class Connectivity:
         self.input_bits = {}
         self.cones = {}
         self.output_bits = {}
+        self.open_spares = 0
         for port, (direction, bits) in ports.items():
             for bit in bits:
                 if direction == "input":
@@ -257,7 +263,10 @@ class Connectivity:
                 continue
             outputs = [pin for pin in pins if pin in OUTPUT_PINS]
             if not outputs:
-                unknown.append(f"{name} ({cell})")
+                if SPARE.match(base_name(name)):
+                    self.open_spares += 1
+                else:
+                    unknown.append(f"{name} ({cell})")
             self.outputs[name] = []
             for pin, bits in pins.items():
                 for bit in bits:
@@ -508,6 +517,7 @@ def main():
     report += format_table(("group", "cells", "internal", "switching", "leakage", "total", "share"),
                            table, "<>>>>>>")
     report.append(f"groups add up to {milliwatts(grouped_total)} mW, the table to {milliwatts(level_total)} mW")
+    report.append(f"spare cells with every output open: {connectivity.open_spares}")
     report.append("other logic by name: " + ", ".join(f"{key} {count}" for key, count in other_names.most_common(8)))
     report.append("")
 

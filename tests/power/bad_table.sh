@@ -18,6 +18,7 @@ module mini (clk, in_data, out_data);
  wire net5;
  wire net6;
  wire clknet_0_clk;
+ wire spare_c00_lo;
  BUFx4_ASAP7_75t_R clkbuf_0_clk (.A(clk),
     .Y(clknet_0_clk));
  BUFx2_ASAP7_75t_R input1 (.A(in_data[0]),
@@ -38,6 +39,9 @@ module mini (clk, in_data, out_data);
     .Y(out_data[0]));
  BUFx2_ASAP7_75t_R output4 (.A(net5),
     .Y(out_data[1]));
+ TIELOx1_ASAP7_75t_L spare_c00_tie (.L(spare_c00_lo));
+ AND2x2_ASAP7_75t_L spare_c00_and2_0 (.A(spare_c00_lo),
+    .B(spare_c00_lo));
 endmodule
 VERILOG
 printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > "$work/header.tsv"
@@ -52,6 +56,8 @@ u_reg.q[1]$_DFF_P_	DFFHQNx1_ASAP7_75t_R	1e-6	1e-7	2e-9	1.102e-6
 _1_	INVx1_ASAP7_75t_R	5e-8	5e-8	1e-9	1.01e-7
 output3	BUFx2_ASAP7_75t_R	1e-7	2e-7	1e-9	3.01e-7
 output4	BUFx2_ASAP7_75t_R	1e-7	2e-7	1e-9	3.01e-7
+spare_c00_tie	TIELOx1_ASAP7_75t_L	0.0	0.0	1e-9	1e-9
+spare_c00_and2_0	AND2x2_ASAP7_75t_L	0.0	0.0	1e-9	1e-9
 FILLER_0	FILLERxp5_ASAP7_75t_R	0.0	0.0	0.0	0.0
 TABLE
 
@@ -68,6 +74,7 @@ if ! run "$work/good.tsv" "$work/mini.v"; then
   exit 1
 fi
 grep "^level" "$work/report.txt"
+grep "^spare cells" "$work/report.txt"
 
 # Make the bad copies
 sed '$s/\t[^\t]*\t[^\t]*$//' "$work/good.tsv" > "$work/truncated.tsv"
@@ -88,6 +95,21 @@ for case in truncated cut garbled header_wrong sum_wrong dropped empty missing; 
     grep "ERROR" "$work/run.log"
   fi
 done
+# A cell with no output pin is taken only where it is named as a spare: the same open AND gate
+# under another name must fail
+echo "bad_table: open output on a cell not named as a spare"
+sed 's/spare_c00_and2_0/loose_and2_0/' "$work/mini.v" > "$work/loose.v"
+sed 's/^spare_c00_and2_0/loose_and2_0/' "$work/good.tsv" > "$work/loose.tsv"
+if run "$work/loose.tsv" "$work/loose.v"; then
+  echo "bad_table: FAIL a cell with no output pin passed under a name that is not a spare's"
+  failed=1
+elif grep -q "ERROR 1 cells have no known output pin, such as loose_and2_0" "$work/run.log"; then
+  grep "ERROR" "$work/run.log"
+else
+  cat "$work/run.log"
+  echo "bad_table: FAIL the open cell was not named as the fault"
+  failed=1
+fi
 echo "bad_table: missing netlist"
 if run "$work/good.tsv" "$work/missing.v"; then
   echo "bad_table: FAIL a missing netlist passed"
