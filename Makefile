@@ -174,25 +174,29 @@ power-breakdown: signoff-top
 	  --netlist build/txp_top/final/txp_top.v --macro txp_tile --output build/power/txp_top.txt
 
 # Further draws of sign-off's drc windows after a whole sign-off run (seed 0), each in a run of its
-# own, and the windows that the draws read together. The tile's seeds read all of its windows,
-# and the top's read every window on the spine but not every window over the tiles.
-DRC_SEEDS_TILE ?= 1 2 3 4 5 6 7 8
-DRC_SEEDS_TOP ?= 1 2 3 4 5 6 7 8 9 10 11 18 24 25 28 50
-drc_windows = $(PYTHON) scripts/drc_windows.py --def build/$(1)/final/$(1).def --json build/signoff/drc_$(1).json \
-	  0=build/signoff/$(1) $(foreach seed,$(2),$(seed)=build/signoff/drc_$(1)_$(seed))
+# own, and the windows that the draws read together. From release 1.3 they read the changed levels,
+# whose layouts are the hand-off's. The tile's seeds read all of its windows, and the top's read
+# every window on the spine but not every window over the tiles (runs/drc-windows.rst).
+DRC_TILE_CONFIG ?= txp_tile_eco
+DRC_TOP_CONFIG ?= txp_top_eco
+DRC_SEEDS_TILE ?= 1 2 3 4 5 6 8
+DRC_SEEDS_TOP ?= 1 2
+drc_def = build/$(1)/$(if $(findstring _eco,$(2)),eco_final,final)/$(1).def
+drc_windows = $(PYTHON) scripts/drc_windows.py --def $(call drc_def,$(1),$(2)) --json build/signoff/drc_$(2).json \
+	  0=build/signoff/$(2) $(foreach seed,$(3),$(seed)=build/signoff/drc_$(2)_$(seed))
 drc-windows-tile:
 	for seed in $(DRC_SEEDS_TILE); do \
-	  signoff run signoff/txp_tile.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) --out build/signoff/drc_txp_tile_$$seed \
-	    || exit 1; \
+	  signoff run signoff/$(DRC_TILE_CONFIG).toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/drc_$(DRC_TILE_CONFIG)_$$seed || exit 1; \
 	done
-	$(call drc_windows,txp_tile,$(DRC_SEEDS_TILE))
+	$(call drc_windows,txp_tile,$(DRC_TILE_CONFIG),$(DRC_SEEDS_TILE))
 
 drc-windows-top:
 	for seed in $(DRC_SEEDS_TOP); do \
-	  signoff run signoff/txp_top.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) --out build/signoff/drc_txp_top_$$seed \
-	    || exit 1; \
+	  signoff run signoff/$(DRC_TOP_CONFIG).toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/drc_$(DRC_TOP_CONFIG)_$$seed || exit 1; \
 	done
-	$(call drc_windows,txp_top,$(DRC_SEEDS_TOP)) || test $$? = 2
+	$(call drc_windows,txp_top,$(DRC_TOP_CONFIG),$(DRC_SEEDS_TOP)) || test $$? = 2
 
 # Hand-off views of both levels for chip integration, from the changed tile and
 # the top over it: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of

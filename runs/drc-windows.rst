@@ -363,3 +363,87 @@ south, west to east::
 (tile 1 to 8, top 1 to 11, 18, 24, 25, 28 and 50) after ``make signoff``. The
 screening that chose the top's seeds is not part of the project's flow, and
 the seed list repeats its result.
+
+Release 1.3
+-----------
+
+From release 1.3 the further draws read the changed levels
+(``signoff/txp_tile_eco.toml`` and ``signoff/txp_top_eco.toml``), whose GDS
+files are the hand-off's. The top over the changed tile keeps the base top's
+DEF, so its spine holds the same shapes as the base top's. Seed 0 is the
+release run's own drc of each changed level, and the further seeds ran on the
+release run's own build folder, after its sign-off runs of those levels.
+
+The seeds were screened as at 1.2: each run was started in full, its windows
+were mapped onto the grid by the rule of ``scripts/drc_windows.py`` once
+sign-off had cut them, and a run that held no window still unread was
+stopped and its folder removed. The screening is not part of the project's
+flow; ``make drc-windows-tile`` and ``make drc-windows-top`` repeat the kept
+seeds.
+
+The changed tile's seeds 1 to 6 and 8 read all 66 windows; seed 7 added no
+window and was stopped. Every run passed with no judged marker, and 23,651 to
+25,231 markers of the rules that stock blocks break too. The further seeds
+took 647 to 702 s each with two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 8
+   * - new windows
+     - 36
+     - 12
+     - 9
+     - 4
+     - 1
+     - 2
+     - 1
+     - 1
+   * - windows read so far
+     - 36
+     - 48
+     - 57
+     - 61
+     - 62
+     - 64
+     - 65
+     - 66
+
+The changed top's seeds 1 and 2 ran in full; with seed 0 they read 208 of the
+235 windows that touch the spine rows (y = 109.8 to 159.7 um) and 466 of the
+top's 1,269 windows. Each passed with no judged marker, and 186,488 to
+193,307 markers of the rules that stock blocks break too. They took 11,483 and
+11,522 s with three threads, while the release runs and up to nine other draws
+shared the machine. The first seed that read each spine window, from north to
+south, west to east (``-`` not read)::
+
+     149.7 to 159.7   0  0  0  0  1  0  0  0  0  0  2  0  0  0  0  0  0  1  0  0  0  -  0  0  0  0  0  0  2  1  0  0  0  1  0  1  0  0  1  1  0  0  0  0  -  1  1
+     139.7 to 149.7   0  0  0  1  0  1  0  0  1  0  0  0  0  -  0  2  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  -  1  2  0  0  0
+     129.7 to 139.7   0  0  2  1  -  -  2  -  -  0  0  0  -  -  -  -  -  1  0  0  0  0  0  0  0  0  0  0  0  -  2  0  1  -  -  1  -  0  -  2  -  -  1  1  0  0  0
+     119.8 to 129.7   0  0  1  0  0  0  0  0  0  0  0  0  0  0  0  0  0  1  1  0  0  0  0  0  0  0  0  0  1  0  2  2  1  0  0  0  1  0  1  0  1  -  -  1  0  0  0
+     109.8 to 119.8   0  1  0  0  1  0  0  0  0  0  -  0  1  0  0  0  0  -  0  0  0  1  2  0  0  0  0  0  1  1  0  0  1  0  0  0  0  0  0  1  1  0  1  -  -  -  0
+
+The other 27 spine windows are not read on the 1.3 layouts. The screening
+found 23 of them in the draws of seeds 3 to 8, 10 and 11 (seed 9 held none),
+but those runs were stopped before their deck had read every window: with
+ten top draws at once, the machine ran out of memory and the kernel stopped
+the top's sign-off in the second release run, so the draws were cut to two,
+and four draws started again later were stopped to leave the release runs the
+machine. No report of theirs is counted. The screening of seeds 1 to 11 found
+no draw holding the last four spine windows, at columns 7, 16 and 29 of the
+middle row and column 44 of the north row, counting from column 0 at the
+west edge, each 9.94 um wide. As at 1.2, these hold few wires, so the draw
+reaches them late.
+
+``make drc-windows-tile`` runs the changed tile's seeds 1 to 6 and 8, and
+``make drc-windows-top`` the changed top's seeds 1 and 2, after ``make
+signoff``. Seeds 3 to 8, 10 and 11 of the changed top, and a search for the
+last four windows, are still to be run.
