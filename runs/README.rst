@@ -197,7 +197,7 @@ something has a record beside this file.
      - tile +54.6, top +45.9 (sign-off); flat +33.1
      - 0
      - tile +7.0, top +9.9 (sign-off); flat +7.5
-     - tile 574, top 1,623 (derated capacity only)
+     - tile 574 as first noted (not traced to a log; the release runs give 680), top 1,623 (derated capacity only)
      - 0
      - tile 3,774, top 2,258
    * - eco-1.3
@@ -210,3 +210,33 @@ something has a record beside this file.
      - no new global route
      - 0
      - tile 3,774
+   * - release-1.3-first
+     - tile and top, base and changed
+     - d463b77
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone: the four sign-offs (tile PASS, top PASS, changed tile PASS, changed top OPEN on frozen and goals), then stopped at ``make power-breakdown`` on the spare cells' open outputs (``release-1.3.rst``)
+     - tile +54.6, top +45.9 (sign-off)
+     - 0
+     - tile +7.0, top +9.9 (sign-off)
+     - tile 680, top 1,623 (derated capacity only)
+     - 0
+     - tile 3,774, top 2,258
+   * - release-1.3
+     - tile and top, base and changed
+     - ed53f48
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone, not ended at the session's stop: tile PASS, top PASS, changed tile PASS, changed top running; ``--release`` of the tile PASS (``release-1.3.rst``)
+     - tile +54.6, top +45.9 (sign-off); flat +33.1
+     - 0
+     - tile +7.0, top +9.9 (sign-off); flat +7.5
+     - tile 680, top 1,623 (derated capacity only)
+     - 0
+     - tile 3,774, top 2,258
+   * - drc-1.3
+     - changed tile and changed top
+     - d463b77 (layouts equal to ed53f48's)
+     - sign-off's drc with further seeds (``drc-windows.rst``, Release 1.3)
+     -
+     -
+     -
+     -
+     - 0 judged markers
+     -

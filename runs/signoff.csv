@@ -1,17 +1,17 @@
 name,figure,value
 txp_tile,bench_latency_cycles,25
-txp_tile,cell_area_um2,3758.3
+txp_tile,cell_area_um2,3774.47
 txp_tile,core_area_um2,5837.83
 txp_tile,die_area_um2,5971.28
 txp_tile,excepted_endpoints,0
 txp_tile,exceptions,1
-txp_tile,hold_slack_ns,0.008351
+txp_tile,hold_slack_ns,0.007038
 txp_tile,period_ns,0.943
-txp_tile,power_mw,9.03542
-txp_tile,setup_slack_ns,0.050889
+txp_tile,power_mw,9.00594
+txp_tile,setup_slack_ns,0.054629
 txp_tile,synth_cells,19323
 txp_tile,timed_endpoints,24295
-txp_tile,wire_length_um,184333
+txp_tile,wire_length_um,184029
 txp_tile_eco,bench_latency_cycles,25
 txp_tile_eco,cell_area_um2,3774.47
 txp_tile_eco,core_area_um2,5837.83

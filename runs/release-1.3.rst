@@ -1,0 +1,164 @@
+Release 1.3 runs
+================
+
+Release 1.3 is to be made from one ``make signoff SIGNOFF_ARGS=--record`` at a
+single commit, in a clean clone with an empty build folder and an empty home
+folder and ``../shared`` beside it, followed by ``signoff run --release`` on
+each of the four configurations. Two such runs were started. Neither is a
+release yet: the first stopped at a fault of a project script after its four
+sign-offs, and the second had not ended when the session stopped.
+
+Release run at ed53f48
+----------------------
+
+Started on 2026-12-24 at 01:51 UTC, after the first (below) had been mended.
+An earlier start of the same commit at 00:38 UTC was stopped by the kernel at about 01:28,
+which ran out of memory while ten drc draws of the changed top shared the
+machine (``make: *** [Makefile:95: signoff-top] Killed``); the draws were cut
+to two before this start. The ``--release`` runs ran in the same clone
+beside the release run, each once its level's ``--record`` run had ended, at a
+lower priority. At the session's stop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``--record`` in the release run
+     - ``--release``
+   * - ``signoff/txp_tile.toml``
+     - SIGNOFF PASS txp_tile, 27 passed (excerpt ``txp_tile-signoff-1.3.txt``)
+     - SIGNOFF PASS txp_tile, 28 passed, in 618 s; ``record`` 15 of 15 figures
+       as recorded (excerpt ``txp_tile-release-1.3.txt``)
+   * - ``signoff/txp_top.toml``
+     - SIGNOFF PASS txp_top, 29 passed (excerpt ``txp_top-signoff-1.3.txt``)
+     - not ended: 28 checks had passed, among them mutants (1,863 s), and
+       drc was still running
+   * - ``signoff/txp_tile_eco.toml``
+     - SIGNOFF PASS txp_tile_eco, 28 passed: frozen 7 of 7, goals 6 of 6
+       (excerpt ``txp_tile_eco-signoff-1.3.txt``)
+     - not started
+   * - ``signoff/txp_top_eco.toml``
+     - not ended
+     - not started
+
+The project's own checks, the power breakdown, the per-tile power, the change
+record and the hand-off of this run had not been reached. The sign-off
+figures that had been written equal those of the run at d463b77.
+
+First release run at d463b77
+----------------------------
+
+Started on 2026-12-23 at 21:40 UTC. It ran every step up to the decoupling
+report and then stopped at ``make power-breakdown`` (exit 2 after 161 min,
+with up to ten drc draws of the changed levels sharing the machine from 22:51
+UTC): the 336 spare cells of the tile have their outputs open, so the netlist
+names no output pin of them, and the script took them for cells of an unknown
+kind. ed53f48 mends the script: it counts the spares and their tie cells as a
+group of their own, and accepts a cell with no output pin only where it is
+named as a spare; its bad-input test gains a spare in the intact level and an
+open gate under another name, which must fail, and the script before the mend
+fails the new intact level. The steps after the stop then ran in the same
+clone with the mended script and test copied in: ``make -k`` of
+power-breakdown, power-tiles, eco-record, eco-top-unchanged, eco-scanflush,
+top-eco-flat, top-eco-insertion and handoff, with the four sign-off targets
+given as ``-o`` so that none ran again. They ended with exit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - tile to GDS and views
+     - flow's final report: setup +47.0 ps at SS, hold +7.5 ps at FF; 23,071
+       placed cells, of them 357 spares (21 clusters of 16 and a tie cell);
+       737 hold buffers; 10,564 decap cells, 25.5 pF; global route overflow
+       680 tracks over the derated capacity on 638 gcell edges, every one with
+       free tracks
+   * - ``signoff run signoff/txp_tile.toml --record``
+     - SIGNOFF PASS txp_tile, 27 passed; setup +54.6 ps (SS), hold +7.0 ps
+       (FF), 9.006 mW; mutants 30 of 30 and 20 of 20
+   * - top to GDS
+     - 17,256 placed cells, of them 238 spares (14 clusters); 1,609 hold
+       buffers; 25,921 decap cells, 112.0 pF; global route overflow 1,623
+   * - ``signoff run signoff/txp_top.toml --record``
+     - SIGNOFF PASS txp_top, 29 passed; setup +45.9 ps (SS), hold +9.9 ps
+       (FF), 149.97 mW; static drop VDD 0.88%, VSS 1.02%; mutants 30 of 30
+       and 19 of 20
+   * - patched tree and changed tile (``make eco-tree tile-eco-synth
+       tile-eco-final``)
+     - five spares connected, 14 nets rerouted, no cell added, moved, resized
+       or removed; LEF byte for byte the base's
+   * - ``signoff run signoff/txp_tile_eco.toml --record``
+     - SIGNOFF PASS txp_tile_eco, 28 passed: frozen 7 of 7, goals 6 of 6,
+       equiv against the patched synthesis, rtl against the patched RTL
+   * - ``signoff run signoff/txp_top_eco.toml --record``
+     - SIGNOFF OPEN txp_top_eco, 28 passed; open: frozen and goals, both on
+       the pending list as ``tool:`` items (below); mutants 30 of 30 and 19
+       of 20
+   * - scan flush with the STIL descriptions, base and changed
+     - tile 4 chains, top 20 chains: PASS at both; the changed levels'
+       descriptions are those of the base
+   * - flat timing, base
+     - func: setup +33.1 ps (SS), hold +7.5 ps (FF); shift: setup +161.9 ps
+       (SS), hold +7.5 ps (FF); 386,408 cells with 16 tile copies, no loaded
+       net without parasitics
+   * - flat timing, over the changed tile's netlist and SPEF
+     - func: setup +33.1 ps, hold +7.5 ps; shift: setup +161.1 ps, hold
+       +7.5 ps
+   * - clock insertion
+     - SS 503.9 to 544.4 ps (spread 40.4 ps), FF 311.1 to 347.1 ps (spread
+       36.0 ps) over 77,762 registers; the tile's registers 204.7 to 235.0 ps
+       behind its clock pins at SS; offsets across the tile's edge 72.1 ps in
+       and 57.0 ps out at SS, 55.9 ps and 28.6 ps at FF
+   * - floorplan and scan targets
+     - PASS at both levels (tile 13 of 13, top 19 of 19); the spare
+       flip-flops (21 in the tile, 14 in the top) counted apart from full
+       scan
+   * - SLVT share
+     - tile 17.6% placed, 24.4% routed; top 0%
+   * - decoupling report
+     - tile 25.5 pF, top 112.0 pF
+   * - power breakdown (after the stop)
+     - tile 9.006 mW, of it 0.0004 mW in its 357 spare cells; top's own cells
+       5.877 mW
+   * - power with each tile at its own activity in the top's workload
+     - block 46.1 mW (sixteen tiles 40.2 mW, top 5.9 mW) against sign-off's
+       150.0 mW; 165.5 mW for the sixteen tiles while the streams run; the
+       tile's random run reproduced within 0.75% of sign-off's figure
+   * - change record (``make eco-record eco-top-unchanged``)
+     - tile: 0 cells added, removed, moved or resized, 14 nets with new
+       connections, 5 spares used; top: no cell and no net differs from the
+       base, and the check fails on the changed tile as it must
+   * - hand-off of the changed levels
+     - 20 files with checksums; view pins agree (534 tile, 1,045 top port
+       bits); the view check fails on its two bad inputs
+
+Its ``--release`` run of the tile gave SIGNOFF PASS, 28 passed. The top's was
+stopped once the fault was found, and the changed levels' were not made.
+
+The two runs built the same layouts: the final DEF files of the base tile,
+base top, changed tile and changed top are equal byte for byte, the GDS files
+hold the same shapes by KLayout's layout comparison (which reports the base
+and changed tiles as different), and the netlists, LEF and Liberty views
+compared are equal byte for byte. Both wrote the same ``runs/signoff.csv``.
+
+The changed top
+---------------
+
+The changed top is SIGNOFF OPEN in both runs. Sign-off's frozen check stops
+with "frozen.start is the final layout itself": the top over the changed tile
+keeps every cell, place and wire of its own, so its DEF is byte for byte the
+base top's, and the check refuses a start whose content is the final
+layout's. A start from the base top's database cannot be read either, since
+the router writes a newer database schema (0.139) than sign-off's reader
+takes (0.129). The five goals of the change read the figures that the frozen
+check measures, so they fail with it. ``signoff/pending`` keeps the three rows
+with reasons that start with ``tool:``, and ``make eco-top-unchanged`` stands
+in (table above).
+
+DRC with further seeds
+----------------------
+
+``drc-windows.rst`` (Release 1.3) gives the further draws of the changed tile
+and the changed top. They ran on the build folder of the run at d463b77, whose
+layouts are those of ed53f48 (above).
