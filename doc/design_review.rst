@@ -341,6 +341,16 @@ in the working build of commit 418af79 unless it says otherwise.
      - The patched tree's benches name the tree's own vectors (e325375,
        672b432).
      - ``make eco-bench`` and sign-off's bench check of both changed levels.
+   * - DR-23
+     - medium
+     - The power breakdown took the spare cells, whose outputs are left open,
+       for cells of an unknown kind and stopped the first release run of 1.3
+       (d463b77) after its four sign-offs.
+     - Spares and their tie cells are a group of their own; a cell with no
+       output pin is accepted only where it is named as a spare (ed53f48).
+     - ``tests/power/bad_table.sh`` in ``make check-tests``: a spare in the
+       intact level passes, an open gate under another name fails; the
+       steps after the stop of that run, made in its clone (exit 0).
 
 Open after sign-off
 -------------------

@@ -6,20 +6,19 @@ first functional change in metal alone: a record whose status bit 2 is set
 (negative variance) touches no correlator bin. The RTL of the base is the
 locked RTL of release 1.2, and the change is a patch applied to a copy.
 
-Release 1.3 is not released yet. Its four configurations have been built
-from the sources of commit 418af79 in a working build. The base tile, the base
-top and the changed tile gave SIGNOFF PASS. The changed top passed every check
-but frozen and goals: the frozen check stops with "frozen.start is the final
-layout itself", because the top over the changed tile keeps its own layout
-exactly, and the goals read the figures that frozen does not measure then.
-``signoff/pending`` lists both as ``tool:`` items, and ``make
-eco-top-unchanged`` stands in: it finds no cell and no net of the top changed
-against the base's DEF, and fails on the changed tile. The changed top's run
-with the pending rows in place was stopped unfinished at the end of this session. Also
-the release run, one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone,
-the ``--release`` runs and the further drc draws are still to be made.
-Release 1.2 (e3aec27) stays the current release and stays buildable from its
-commit.
+Release 1.3 is not released yet. Its release run at commit ed53f48 had not
+ended when the session stopped (``runs/release-1.3.rst``). A first release run
+at d463b77 gave SIGNOFF PASS for the base tile, the base top and the changed
+tile, and SIGNOFF OPEN for the changed top, and then stopped at a fault of the
+power breakdown script, which ed53f48 mends; the two runs built the same
+layouts. The changed top passed every check but frozen and goals: the frozen
+check stops with "frozen.start is the final layout itself", because the top
+over the changed tile keeps its own layout exactly, and the goals read the
+figures that frozen does not measure then. ``signoff/pending`` lists both as
+``tool:`` items, and ``make eco-top-unchanged`` stands in: it finds no cell
+and no net of the top changed against the base's DEF, and fails on the
+changed tile. Release 1.2 (e3aec27) stays the current release and stays
+buildable from its commit.
 
 What changed since 1.2
 ----------------------
@@ -56,9 +55,13 @@ What changed since 1.2
 Figures
 -------
 
-Each 1.3 figure comes from the working build of commit 418af79: the base
-tile, base top and changed tile sign-off runs, the changed top's where the
-row says so, and the project's own checks on the same build.
+Each 1.3 figure comes from the first release run at d463b77: the sign-off
+runs of the four configurations and the project's own checks in the same run,
+the steps after its stop made in the same clone (``runs/release-1.3.rst``).
+The run at ed53f48 gave the same sign-off figures as far as it went, and the
+working build of 418af79, from which the in-progress notes took their
+figures, gave the same figures except the tile's global route overflow
+(below).
 
 .. list-table::
    :header-rows: 1
@@ -126,17 +129,27 @@ row says so, and the project's own checks on the same build.
    * - power with each tile at its own activity
      - 46.4 mW
      - 46.1 mW
-     - not run
+     - not run (the change touches records with a negative variance only)
      - estimate beside sign-off's figure
+   * - spare cells' share of the power (``make power-breakdown``)
+     -
+     - tile 0.0004 mW of 9.006 mW; top below 0.0001 mW
+     - not run on the changed levels
+     - counted apart
+   * - decap, tile / top (``make decap-budget``)
+     - 25.7 pF / 112.0 pF
+     - 25.5 pF / 112.0 pF
+     - the same cells
+     - the decoupling report's budget
    * - static IR drop, tile VDD / VSS
      - 0.17% / 0.17%
      - 0.14% / 0.14%
-     - 0.14%
+     - 0.14% / 0.14%
      - 0.5%
    * - static IR drop, top VDD / VSS
      - 0.90% / 1.11%
      - 0.88% / 1.02%
-     - passed
+     - 0.88% / 1.02%
      - 1.5%
    * - SLVT share, tile placed / routed
      - 17.9% / 24.5%
@@ -146,7 +159,7 @@ row says so, and the project's own checks on the same build.
    * - top mutants, all / control
      - 29 of 30 / 19 of 20
      - 30 of 30 / 19 of 20
-     - passed
+     - 30 of 30 / 19 of 20
      - 26 / 14
    * - throughput, latency, spread
      - 2,000, 28, 0
@@ -160,7 +173,7 @@ row says so, and the project's own checks on the same build.
      - every chain
    * - global route overflow, tile / top
      - 779 / 330 tracks
-     - 574 / 1,623 tracks
+     - 680 / 1,623 tracks
      - no new global route
      - none (open, pending)
    * - nets rerouted by the change, cells added, moved, resized or removed
@@ -168,6 +181,12 @@ row says so, and the project's own checks on the same build.
      -
      - 14, and 0 of each
      - what the change needs, no cell changed
+
+The tile's overflow fell from 779 to 680 tracks (638 gcell edges, every one
+with free physical tracks). The in-progress notes gave 574 for the 1.3 base
+tile; the release run's global route log gives 680 in both its summary line
+and its congestion table, and the 574 could not be traced to a log, so it is
+withdrawn.
 
 The top's overflow rose from 330 to 1,623 tracks over the router's derated
 capacity. The excess is spread along the whole spine (x = 0 to 400 um), not
@@ -182,11 +201,15 @@ at 1.0 to 1.2, the figure moves with the placement. The row stays pending.
 What was not run
 ----------------
 
-* The release run in a clean clone, the ``--release`` runs of the four
-  configurations and the hand-off package of the changed levels.
-* drc beyond sign-off's own draw (seed 0) on the 1.3 layouts: the changed
-  tile's windows and the 1.3 top's spine windows are not yet read in full.
-* ``make decap-budget`` and ``make power-breakdown`` on the 1.3 layouts.
+* The release run at ed53f48 had not ended at the session's stop, so the
+  release is not made: the changed levels' ``--release`` runs, and the
+  hand-off and the project's checks of that run, are still to be made (the
+  same steps of the run at d463b77 passed).
+* drc on the changed top: seeds 0 to 2 read 208 of the 235 spine windows;
+  the draws that hold 23 of the other 27 were stopped before their end, and
+  the last four are in no draw of seeds 1 to 11 (``runs/drc-windows.rst``).
+  The changed tile's 66 windows were all read.
+* ``make power-tiles`` and ``make power-breakdown`` on the changed tile.
 
 Open items
 ----------
@@ -195,4 +218,6 @@ Open items
   survives sign-off's mutant check; the counter boundary bench catches it on
   the RTL.
 * Global route overflow, pending as above.
+* The changed top's frozen check and the change's goals at the top, pending
+  as ``tool:`` items as above.
 * The tile's hottest pin-edge squares still hold no decap.

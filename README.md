@@ -23,34 +23,48 @@ the patch [eco/negative_variance.patch](eco/negative_variance.patch), which
 `make eco-tree` applies to a copy, and the routed base tile takes it with five
 of its spare cells and 14 rerouted nets, no cell added, moved, resized or
 removed ([runs/eco-1.3.rst](runs/eco-1.3.rst)). The notes are in
-[doc/release-1.3.rst](doc/release-1.3.rst), and the spare plan in the
+[doc/release-1.3.rst](doc/release-1.3.rst), the release run's record in
+[runs/release-1.3.rst](runs/release-1.3.rst), and the spare plan in the
 floorplan document's Spare cells section.
 
-Release 1.3 is not released yet. From the sources of commit 418af79, in a
-working build, the four configurations gave:
+Release 1.3 is not released yet. Its release run, one
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit ed53f48 with
+an empty build folder and an empty home folder, was still running when this
+session ended: it had rebuilt both levels of the base from the RTL to GDS and
+made the change on the routed base tile, and three of its four sign-off runs
+had ended, as the table gives.
+A first release run at d463b77 ran all four sign-offs and then stopped at
+`make power-breakdown`, which took the spare cells' open outputs for an
+unknown kind of cell; ed53f48 mends the script and its bad-input test, and
+changes nothing that the layouts or the sign-offs read. Both runs built the
+same layouts: the DEF files are equal byte for byte, and the GDS files hold
+the same shapes (KLayout's layout comparison).
 
-| Configuration | Verdict | Run |
-|---|---|---|
-| `signoff/txp_tile.toml`, base tile | SIGNOFF PASS, 28 passed | working build of 418af79 |
-| `signoff/txp_top.toml`, base top | SIGNOFF PASS, 29 passed (`--record`) | working build of 418af79 |
-| `signoff/txp_tile_eco.toml`, changed tile | SIGNOFF PASS, 28 passed (`--record`) | working build of 418af79 |
-| `signoff/txp_top_eco.toml`, changed top | SIGNOFF FAIL, 28 passed, failed frozen and goals only: the frozen check stops on a start equal to the final layout, which the top must be (pending as `tool:` items, `make eco-top-unchanged` stands in); the run again with the pending rows did not finish in this session | working build of 418af79 |
+| Configuration | first release run, d463b77, `--record` | release run, ed53f48, `--record` | `signoff run --release`, ed53f48 |
+|---|---|---|---|
+| `signoff/txp_tile.toml`, base tile | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed (figures held to the record) |
+| `signoff/txp_top.toml`, base top | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | not ended at the stop: 28 checks passed, drc still running |
+| `signoff/txp_tile_eco.toml`, changed tile | SIGNOFF PASS, 28 passed (frozen 7 of 7, goals 6 of 6) | SIGNOFF PASS, 28 passed (frozen 7 of 7, goals 6 of 6) | not run |
+| `signoff/txp_top_eco.toml`, changed top | SIGNOFF OPEN, 28 passed; open: frozen and goals, pending as `tool:` items | not ended at the stop | not run |
 
-Continuous integration (`bash .ci/run` on a clean clone of 1c51b04, with an
-empty home folder) passed in 16 min 20 s; it now also runs the patched tree's
-model, benches and directed test with their bad inputs, and sign-off's lock,
-design and bench checks on both changed configurations.
-
-The base tile's run was made without `--record`, so runs/signoff.csv keeps
-release 1.2's tile row, within 2% of which it passed. The release run (one
-`make signoff SIGNOFF_ARGS=--record` in a clean clone), the `--release` runs
-and the further drc draws are still to be made.
+The changed top is not signed off. Sign-off's frozen check stops with
+"frozen.start is the final layout itself": the top over the changed tile keeps
+every cell, place and wire of its own, so its DEF is the base top's byte for
+byte, which is what the change must give, and the check refuses a start whose
+content is the final layout's. A start from the base top's database cannot be
+read either (the router writes database schema 0.139, sign-off reads up to
+0.129). The goals of the change read the figures that the frozen check
+measures, so they stay open with it. The three rows in `signoff/pending` say
+so, with reasons that start with `tool:`. `make eco-top-unchanged` stands in:
+it finds no cell and no net of the top changed against the base's DEF, and it
+fails on the changed tile, whose wiring differs from its base. The check gave
+the same refusal again at this release.
 
 <img src="runs/txp_top_spares.png" alt="txp_top placed cells, spares in red" width="480"> <img src="runs/txp_tile_spares.png" alt="txp_tile placed cells, spares in red" width="120">
 
 | Figure | Release 1.2 (e3aec27) | 1.3 base | 1.3 changed |
 |---|---|---|---|
-| spare cells, tile / top | none | 357 in 21 clusters / 238 in 14 clusters (1.6% / 1.4%) | 5 of the tile's used |
+| spare cells, tile / top | none | 357 in 21 clusters / 238 in 14 clusters (1.6% / 1.4%), tie cells included | 5 of the tile's used |
 | tile placed cells, the design's own | 22,938 (target at most 22,800, missed) | 22,714 (met), 23,071 with spares | the same |
 | hold buffers per tile | 974 | 737 | 737 |
 | top placed cells, the design's own | 17,045 | 17,018, 17,256 with spares | the same |
@@ -60,11 +74,27 @@ and the further drc draws are still to be made.
 | flat `shift` setup SS / hold FF | +293.5 / +7.4 ps | +161.9 / +7.5 ps | +161.1 / +7.5 ps |
 | insertion, every register, SS | 494.6 to 536.2 ps | 503.9 to 544.4 ps | the same |
 | power at the workload | 150.4 mW | 150.0 mW | 150.0 mW |
-| power, each tile at its own activity (`make power-tiles`) | 46.4 mW | 46.1 mW | not run |
-| static IR, top VDD / VSS | 0.90% / 1.11% | 0.88% / 1.02% | passed (figures as the base's run) |
-| top mutants, all / control | 29 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | passed (30 and 20 drawn) |
-| global route overflow, tile / top | 779 / 330 | 574 / 1,623 (open; see the release notes) | no new global route |
+| power, each tile at its own activity in the top's workload (`make power-tiles`) | 46.4 mW | 46.1 mW | not run |
+| static IR, top VDD / VSS | 0.90% / 1.11% | 0.88% / 1.02% | 0.88% / 1.02% |
+| top mutants, all / control | 29 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 |
+| global route overflow, tile / top | 779 / 330 | 680 / 1,623 (open; see the release notes) | no new global route |
+| DRC windows read, tile / top spine | 66 of 66 / 235 of 235 | not drawn beyond seed 0 | tile 66 of 66 (seeds 0 to 6 and 8) / spine 208 of 235 (seeds 0 to 2); no judged marker ([runs/drc-windows.rst](runs/drc-windows.rst)) |
 | change: nets rerouted, cells changed | | | 14, none |
+
+The 1.3 columns come from the first release run at d463b77: its four
+sign-offs and the project's checks up to the decoupling report, and, for the
+steps after its stop (power breakdown, per-tile power, change record, scan
+flush, flat timing and insertion over the changed tile, hand-off), the same
+make targets in that clone with the mended script, with the sign-off targets
+marked as made so that they did not run again. The run at ed53f48 gave the
+same sign-off figures as far as it had gone. The in-progress notes gave 574
+tracks for the tile's overflow; the release runs' global route logs give 680,
+and the 574 could not be traced to a log.
+
+Continuous integration (`bash .ci/run` on a clean clone of ed53f48, with an
+empty home folder) passed in 25 min 26 s, over the 20 minutes aimed at,
+while the release run shared the machine; the commits after it change only
+records, documents and the drc seed lists.
 
 ## Release 1.2
 
@@ -172,10 +202,13 @@ another run.
   stays open and `signoff/pending` lists it.
 - Sign-off's drc draws its windows. On the 1.2 layouts, seeds 0 to 8 read all
   66 of the tile's windows, and seventeen seeds read all 235 windows on the
-  top's spine and 1,015 of its 1,269 windows. The 254 that were not read lie
-  over the tile rows, where the tiles' insides were read in full at the tile
-  but the top's own shapes were not. No run found a judged marker.
-  [runs/drc-windows.rst](runs/drc-windows.rst) gives the coverage.
+  top's spine and 1,015 of its 1,269 windows. On the 1.3 changed levels,
+  seeds 0 to 6 and 8 read all 66 of the tile's windows, and seeds 0 to 2 read
+  208 of the 235 spine windows and 466 of the top's 1,269; the draws of
+  seeds 3 to 8, 10 and 11 that hold 23 of the other 27 were stopped before
+  their end, and no draw of seeds 1 to 11 holds the last four. No run found a
+  judged marker. [runs/drc-windows.rst](runs/drc-windows.rst) gives the
+  coverage.
 - The tile's decap covers 1.5 times its switched capacitance, not the ten
   times of the budget, because its free sites cannot hold more. Its two
   hottest squares on the pin edge hold none, since the port buffers and
@@ -200,6 +233,13 @@ another run.
   ([scripts/power_tiles/README.rst](scripts/power_tiles/README.rst)).
 - Release 1.3's top overflow rose to 1,623 tracks, spread along the spine
   ([doc/release-1.3.rst](doc/release-1.3.rst)).
+- The top over the changed tile is SIGNOFF OPEN, not PASS: sign-off's frozen
+  check refuses a start equal to the final layout, which that top must be,
+  and the change's goals at the top read its figures. Both are `tool:` rows
+  in `signoff/pending`; `make eco-top-unchanged` stands in.
+- The release run of 1.3 at ed53f48 had not ended when the session stopped,
+  so the changed levels' `--release` runs, the hand-off from that run and the
+  release's drc draws beyond those above are still to be made.
 - The timing views leave out exceptions with `-to` or `-through` points, so the
   top's `func` view is tighter on `scan_out` than its SDC.
 - `scan_en` is held by case analysis in both modes, so its own transitions are
