@@ -202,7 +202,8 @@ What was not run
 ----------------
 
 * The release run at ed53f48 had not ended at the session's stop, so the
-  release is not made: the changed levels' ``--release`` runs, and the
+  release is not made. Its base levels' ``--release`` runs gave SIGNOFF
+  PASS (tile 28, top 30 passed); the changed levels' ``--release`` runs, and the
   hand-off and the project's checks of that run, are still to be made (the
   same steps of the run at d463b77 passed).
 * drc on the changed top: seeds 0 to 2 read 208 of the 235 spine windows;

@@ -223,7 +223,7 @@ something has a record beside this file.
    * - release-1.3
      - tile and top, base and changed
      - ed53f48
-     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone, not ended at the session's stop: tile PASS, top PASS, changed tile PASS, changed top running; ``--release`` of the tile PASS (``release-1.3.rst``)
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone, not ended at the session's stop: tile PASS, top PASS, changed tile PASS, changed top running; ``--release`` of the tile PASS and of the top PASS (``release-1.3.rst``)
      - tile +54.6, top +45.9 (sign-off); flat +33.1
      - 0
      - tile +7.0, top +9.9 (sign-off); flat +7.5

@@ -31,12 +31,12 @@ lower priority. At the session's stop:
        as recorded (excerpt ``txp_tile-release-1.3.txt``)
    * - ``signoff/txp_top.toml``
      - SIGNOFF PASS txp_top, 29 passed (excerpt ``txp_top-signoff-1.3.txt``)
-     - not ended: 28 checks had passed, among them mutants (1,863 s), and
-       drc was still running
+     - SIGNOFF PASS txp_top, 30 passed, in 2,797 s; ``record`` held the
+       figures to the record (excerpt ``txp_top-release-1.3.txt``)
    * - ``signoff/txp_tile_eco.toml``
      - SIGNOFF PASS txp_tile_eco, 28 passed: frozen 7 of 7, goals 6 of 6
        (excerpt ``txp_tile_eco-signoff-1.3.txt``)
-     - not started
+     - started at 03:23 UTC, not ended
    * - ``signoff/txp_top_eco.toml``
      - not ended
      - not started

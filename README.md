@@ -43,7 +43,7 @@ the same shapes (KLayout's layout comparison).
 | Configuration | first release run, d463b77, `--record` | release run, ed53f48, `--record` | `signoff run --release`, ed53f48 |
 |---|---|---|---|
 | `signoff/txp_tile.toml`, base tile | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed (figures held to the record) |
-| `signoff/txp_top.toml`, base top | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | not ended at the stop: 28 checks passed, drc still running |
+| `signoff/txp_top.toml`, base top | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (figures held to the record) |
 | `signoff/txp_tile_eco.toml`, changed tile | SIGNOFF PASS, 28 passed (frozen 7 of 7, goals 6 of 6) | SIGNOFF PASS, 28 passed (frozen 7 of 7, goals 6 of 6) | not run |
 | `signoff/txp_top_eco.toml`, changed top | SIGNOFF OPEN, 28 passed; open: frozen and goals, pending as `tool:` items | not ended at the stop | not run |
 
