@@ -362,25 +362,31 @@ Open after sign-off
    * - Item
      - Case
      - Status
-   * - control mutant 105 of the top
+   * - control mutant 109 of the top (105 at release 1.2)
      - Bit 27 of a 32-bit event counter held at 0 (``txp_regs``). A counter
        counts at most one event a cycle and has no load path, so a bench run
        reaches bit 27 only after 2^27 cycles, about 6.8 hours of simulation,
        against the bench's 20 s.
      - Survives the sign-off mutant check (19 of 20 control mutants caught,
-       against a bar of 14). The counter boundary bench, on the RTL in
-       ``make test``, preloads the counters by a hierarchical force and does
-       catch it, but sign-off's mutant runs use a flattened netlist that it
-       cannot address.
+       against a bar of 14), in the release run of 1.3 at 17b0aef as at 1.2.
+       The counter boundary bench, on the RTL in ``make test``, preloads the
+       counters by a hierarchical force and does catch it, but sign-off's
+       mutant runs use a flattened netlist that it cannot address.
    * - top mutant 31 (release 1.2)
      - Tile 5's result flag 7 held at 0. The top's workload raises no flag of
        result 7 in tile 5, so no top bench run sees the flag.
-     - Survives the top's sign-off mutant check (29 of 30 caught, against a
-       bar of 26). The tile's sign-off catches every result-flag mutant of the
-       tile. The extreme track bench (``make bench-extremes``, 9912975)
-       catches it on the RTL by a record mismatch, but sign-off's mutant runs
-       use a flattened netlist that it cannot address.
+     - Closed at 1.3 by DR-18: the port-only extreme track bench is an extra
+       bench of both top configurations, and the top's sign-off mutant check
+       catches 30 of 30 in the release run at 17b0aef.
    * - DR-9
      - Global route overflow against the derated capacity.
-     - Tile 779 and top 330 tracks at release 1.2 (499 and 985 at 1.1, top
-       386 at 1.0), listed as pending with the attempts in the run records.
+     - Tile 680 and top 1,623 tracks in the release run of 1.3 at 17b0aef
+       (779 and 330 at 1.2, 499 and 985 at 1.1, top 386 at 1.0), listed as
+       pending with the attempts in the run records.
+   * - changed top, frozen and goals (1.3)
+     - Sign-off's frozen check stops with "frozen.start is the final layout
+       itself" on the top over the changed tile, whose own layout must equal
+       the base's, and the change's goals at the top read its figures.
+     - SIGNOFF OPEN in the release run at 17b0aef; pending as ``tool:``
+       items. ``make eco-top-unchanged`` stands in (no cell or net of the top
+       changed; fails on the changed tile).

@@ -6,19 +6,28 @@ first functional change in metal alone: a record whose status bit 2 is set
 (negative variance) touches no correlator bin. The RTL of the base is the
 locked RTL of release 1.2, and the change is a patch applied to a copy.
 
-Release 1.3 is not released yet. Its release run at commit ed53f48 had not
-ended when the session stopped (``runs/release-1.3.rst``). A first release run
-at d463b77 gave SIGNOFF PASS for the base tile, the base top and the changed
-tile, and SIGNOFF OPEN for the changed top, and then stopped at a fault of the
-power breakdown script, which ed53f48 mends; the two runs built the same
-layouts. The changed top passed every check but frozen and goals: the frozen
-check stops with "frozen.start is the final layout itself", because the top
-over the changed tile keeps its own layout exactly, and the goals read the
-figures that frozen does not measure then. ``signoff/pending`` lists both as
+Release 1.3 is commit 17b0aef. At that commit one
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone, with an empty build
+folder and an empty home folder, rebuilt both levels of the base from the RTL
+to GDS, made the change on the routed base tile, signed off all four
+configurations, ran the project's own checks and built the hand-off of the
+changed levels (``runs/release-1.3.rst``). It gave SIGNOFF PASS for the base
+tile (27 passed), the base top (29 passed) and the changed tile (28 passed,
+frozen 7 of 7, goals 6 of 6), and SIGNOFF OPEN for the changed top (28
+passed). ``signoff run --release`` then gave SIGNOFF PASS for the base tile (28 passed), the base
+top (30 passed) and the changed tile (29 passed), every figure held to the
+record, and SIGNOFF FAIL for the changed top (29 passed; failed: frozen and
+goals), since a release run takes no pending item.
+
+The changed top passed every check but frozen and goals: the frozen check
+stops with "frozen.start is the final layout itself", because the top over
+the changed tile keeps its own layout exactly, and the goals read the figures
+that frozen does not measure then. ``signoff/pending`` lists both as
 ``tool:`` items, and ``make eco-top-unchanged`` stands in: it finds no cell
 and no net of the top changed against the base's DEF, and fails on the
-changed tile. Release 1.2 (e3aec27) stays the current release and stays
-buildable from its commit.
+changed tile. Since the changed top is not SIGNOFF PASS, release 1.3 does not
+meet its own condition of four passing configurations; it is released with
+that item open. Release 1.2 (e3aec27) stays buildable from its commit.
 
 What changed since 1.2
 ----------------------
@@ -55,10 +64,10 @@ What changed since 1.2
 Figures
 -------
 
-Each 1.3 figure comes from the first release run at d463b77: the sign-off
-runs of the four configurations and the project's own checks in the same run,
-the steps after its stop made in the same clone (``runs/release-1.3.rst``).
-The run at ed53f48 gave the same sign-off figures as far as it went, and the
+Each 1.3 figure comes from the release run at 17b0aef: the sign-off runs of
+the four configurations and the project's own checks in the same
+``make signoff``. The two earlier release runs, at d463b77 and ed53f48, built
+the same layouts and gave the same figures as far as each went, and the
 working build of 418af79, from which the in-progress notes took their
 figures, gave the same figures except the tile's global route overflow
 (below).
@@ -134,7 +143,8 @@ figures, gave the same figures except the tile's global route overflow
    * - spare cells' share of the power (``make power-breakdown``)
      -
      - tile 0.0004 mW of 9.006 mW; top below 0.0001 mW
-     - not run on the changed levels
+     - changed tile 0.0005 mW of 9.006 mW, 331 spares with every output open
+       (read by hand on the release run's table, ``runs/release-1.3.rst``)
      - counted apart
    * - decap, tile / top (``make decap-budget``)
      - 25.7 pF / 112.0 pF
@@ -201,16 +211,13 @@ at 1.0 to 1.2, the figure moves with the placement. The row stays pending.
 What was not run
 ----------------
 
-* The release run at ed53f48 had not ended at the session's stop, so the
-  release is not made. Its base levels' ``--release`` runs gave SIGNOFF
-  PASS (tile 28, top 30 passed); the changed levels' ``--release`` runs, and the
-  hand-off and the project's checks of that run, are still to be made (the
-  same steps of the run at d463b77 passed).
-* drc on the changed top: seeds 0 to 2 read 208 of the 235 spine windows;
-  the draws that hold 23 of the other 27 were stopped before their end, and
-  the last four are in no draw of seeds 1 to 11 (``runs/drc-windows.rst``).
-  The changed tile's 66 windows were all read.
-* ``make power-tiles`` and ``make power-breakdown`` on the changed tile.
+* drc on the changed top: seeds 0 to 5 and 8 read 227 of the 235
+  spine windows and 730 of 1,269 in all; of the other eight, seeds 6, 16 and
+  18 hold four and seeds 10 and 11 hold one each, and the last two were in no
+  draw of seeds 1 to 19 (``runs/drc-windows.rst``). The
+  changed tile's 66 windows were all read.
+* ``make power-tiles`` on the changed tile, and the power breakdown of the
+  changed top (only the tile's views differ under it).
 
 Open items
 ----------

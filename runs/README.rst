@@ -220,7 +220,7 @@ something has a record beside this file.
      - tile 680, top 1,623 (derated capacity only)
      - 0
      - tile 3,774, top 2,258
-   * - release-1.3
+   * - release-1.3-second
      - tile and top, base and changed
      - ed53f48
      - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone, not ended at the session's stop: tile PASS, top PASS, changed tile PASS, changed top running; ``--release`` of the tile PASS and of the top PASS (``release-1.3.rst``)
@@ -230,9 +230,19 @@ something has a record beside this file.
      - tile 680, top 1,623 (derated capacity only)
      - 0
      - tile 3,774, top 2,258
+   * - release-1.3
+     - tile and top, base and changed
+     - 17b0aef
+     - the release run: ``make signoff SIGNOFF_ARGS=--record`` in a clean clone, 6,850 s, exit 0: tile PASS 27, top PASS 29, changed tile PASS 28, changed top OPEN 28 (frozen and goals, ``tool:`` items), every own check and the hand-off; then ``--release`` on each: tile PASS 28, top PASS 30, changed tile PASS 29, changed top FAIL 29 (frozen and goals) (``release-1.3.rst``)
+     - tile +54.6, top +45.9 (sign-off); flat +33.1
+     - 0
+     - tile +7.0, top +9.9 (sign-off); flat +7.5
+     - tile 680, top 1,623 (derated capacity only)
+     - 0
+     - tile 3,774, top 2,258
    * - drc-1.3
      - changed tile and changed top
-     - d463b77 (layouts equal to ed53f48's)
+     - d463b77 (layouts equal to ed53f48's and 17b0aef's)
      - sign-off's drc with further seeds (``drc-windows.rst``, Release 1.3)
      -
      -

@@ -1,15 +1,75 @@
 Release 1.3 runs
 ================
 
-Release 1.3 is to be made from one ``make signoff SIGNOFF_ARGS=--record`` at a
+Release 1.3 is made from one ``make signoff SIGNOFF_ARGS=--record`` at a
 single commit, in a clean clone with an empty build folder and an empty home
 folder and ``../shared`` beside it, followed by ``signoff run --release`` on
-each of the four configurations. Two such runs were started. Neither is a
-release yet: the first stopped at a fault of a project script after its four
-sign-offs, and the second had not ended when the session stopped.
+each of the four configurations. Three such runs were started; the third, at
+17b0aef, is the release run. The first two built the same layouts and are
+kept below as they ended.
 
-Release run at ed53f48
+Release run at 17b0aef
 ----------------------
+
+Started on 2026-12-24 at 03:45:21 UTC in ``/work/rel13d``, a clean clone of
+17b0aef, with ``build`` a link to an empty folder and ``HOME`` an empty folder:
+``make signoff SIGNOFF_ARGS=--record`` ran for 6,850 s (1 h 54 min 10 s) and
+exited 0. The ``--release`` runs followed in the same clone, one at a time,
+each with ``-j 8`` and its own ``--out``. Up to three drc draws of the changed
+top (``--only drc``, three threads, at the lowest priority) shared the machine
+with it; no other ``signoff run`` did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``--record`` in the release run
+     - ``--release``
+   * - ``signoff/txp_tile.toml``
+     - SIGNOFF PASS txp_tile, 27 passed (excerpt ``txp_tile-signoff-1.3.txt``)
+     - SIGNOFF PASS txp_tile, 28 passed, in 424 s; ``record`` 15 of 15
+       figures as recorded (excerpt ``txp_tile-release-1.3.txt``)
+   * - ``signoff/txp_top.toml``
+     - SIGNOFF PASS txp_top, 29 passed (excerpt ``txp_top-signoff-1.3.txt``)
+     - SIGNOFF PASS txp_top, 30 passed, in 2,397 s; ``record`` 18 of 18
+       (excerpt ``txp_top-release-1.3.txt``)
+   * - ``signoff/txp_tile_eco.toml``
+     - SIGNOFF PASS txp_tile_eco, 28 passed: frozen 7 of 7, goals 6 of 6
+       (excerpt ``txp_tile_eco-signoff-1.3.txt``)
+     - SIGNOFF PASS txp_tile_eco, 29 passed, in 464 s: frozen 7 of 7,
+       goals 6 of 6, ``record`` 15 of 15 (excerpt
+       ``txp_tile_eco-release-1.3.txt``)
+   * - ``signoff/txp_top_eco.toml``
+     - SIGNOFF OPEN txp_top_eco, 28 passed; open: frozen and goals, both on
+       the pending list as ``tool:`` items (excerpt
+       ``txp_top_eco-signoff-1.3.txt``)
+     - SIGNOFF FAIL txp_top_eco, 29 passed, in 2,208 s; failed: frozen and
+       goals, the same two ``tool:`` items, since a release run takes no
+       pending item; ``record`` 18 of 18 (excerpt
+       ``txp_top_eco-release-1.3.txt``)
+
+Every step of the run gave the figures that the table of the first run
+(below) gives: the flows' reports, the four sign-offs, scan flush, flat
+timing over the base and the changed tile, clock insertion and the offsets
+across the tile's edge, floorplan and scan targets, SLVT share, decoupling,
+power breakdown, per-tile power, the change record and the hand-off with its
+view check. The layouts are those of the first two runs: the final DEF files
+of all four levels are equal byte for byte to the run at d463b77's, the
+hand-off's GDS files hold the same shapes by KLayout's layout comparison, and
+every other hand-off file is equal byte for byte (``SHA256SUMS`` differs only
+in the GDS lines). ``runs/signoff.csv`` was written again with the same
+content.
+
+The power breakdown by group of the changed tile is not a make target. It
+was read by hand on this run's sign-off table of the changed tile
+(``scripts/power_breakdown.py --level txp_tile --table
+build/signoff/txp_tile_eco/power/instances.tsv --netlist
+build/txp_tile/eco_final/txp_tile.v --port in_data``): 9.006 mW, of it
+0.0005 mW in the 357 spare cells, 331 of them with every output open (336 in
+the base); every other group within 0.001 mW of the base.
+
+Second release run at ed53f48
+-----------------------------
 
 Started on 2026-12-24 at 01:51 UTC, after the first (below) had been mended.
 An earlier start of the same commit at 00:38 UTC was stopped by the kernel at about 01:28,
@@ -23,19 +83,18 @@ lower priority. At the session's stop:
    :header-rows: 1
 
    * - Configuration
-     - ``--record`` in the release run
+     - ``--record`` in that run
      - ``--release``
    * - ``signoff/txp_tile.toml``
-     - SIGNOFF PASS txp_tile, 27 passed (excerpt ``txp_tile-signoff-1.3.txt``)
+     - SIGNOFF PASS txp_tile, 27 passed
      - SIGNOFF PASS txp_tile, 28 passed, in 618 s; ``record`` 15 of 15 figures
-       as recorded (excerpt ``txp_tile-release-1.3.txt``)
+       as recorded
    * - ``signoff/txp_top.toml``
-     - SIGNOFF PASS txp_top, 29 passed (excerpt ``txp_top-signoff-1.3.txt``)
+     - SIGNOFF PASS txp_top, 29 passed
      - SIGNOFF PASS txp_top, 30 passed, in 2,797 s; ``record`` held the
-       figures to the record (excerpt ``txp_top-release-1.3.txt``)
+       figures to the record
    * - ``signoff/txp_tile_eco.toml``
      - SIGNOFF PASS txp_tile_eco, 28 passed: frozen 7 of 7, goals 6 of 6
-       (excerpt ``txp_tile_eco-signoff-1.3.txt``)
      - started at 03:23 UTC, not ended
    * - ``signoff/txp_top_eco.toml``
      - not ended
@@ -145,7 +204,7 @@ compared are equal byte for byte. Both wrote the same ``runs/signoff.csv``.
 The changed top
 ---------------
 
-The changed top is SIGNOFF OPEN in both runs. Sign-off's frozen check stops
+The changed top is SIGNOFF OPEN in the runs at d463b77 and 17b0aef. Sign-off's frozen check stops
 with "frozen.start is the final layout itself": the top over the changed tile
 keeps every cell, place and wire of its own, so its DEF is byte for byte the
 base top's, and the check refuses a start whose content is the final
@@ -161,4 +220,4 @@ DRC with further seeds
 
 ``drc-windows.rst`` (Release 1.3) gives the further draws of the changed tile
 and the changed top. They ran on the build folder of the run at d463b77, whose
-layouts are those of ed53f48 (above).
+layouts are those of ed53f48 and 17b0aef (above).

@@ -13,7 +13,7 @@ the register ring that loads the coefficient tables and reads the counters.
 
 <img src="runs/txp_top.png" alt="txp_top layout" width="480"> <img src="runs/txp_tile.png" alt="txp_tile layout" width="120">
 
-## Release 1.3, in progress
+## Release 1.3
 
 Release 1.3 adds spare cells to the base layers of both levels and makes the
 first functional change in metal alone: a record whose status bit 2
@@ -27,25 +27,21 @@ removed ([runs/eco-1.3.rst](runs/eco-1.3.rst)). The notes are in
 [runs/release-1.3.rst](runs/release-1.3.rst), and the spare plan in the
 floorplan document's Spare cells section.
 
-Release 1.3 is not released yet. Its release run, one
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit ed53f48 with
-an empty build folder and an empty home folder, was still running when this
-session ended: it had rebuilt both levels of the base from the RTL to GDS and
-made the change on the routed base tile, and three of its four sign-off runs
-had ended, as the table gives.
-A first release run at d463b77 ran all four sign-offs and then stopped at
-`make power-breakdown`, which took the spare cells' open outputs for an
-unknown kind of cell; ed53f48 mends the script and its bad-input test, and
-changes nothing that the layouts or the sign-offs read. Both runs built the
-same layouts: the DEF files are equal byte for byte, and the GDS files hold
-the same shapes (KLayout's layout comparison).
+Release 1.3 is commit 17b0aef. At that commit one
+`make signoff SIGNOFF_ARGS=--record`, in a clean clone with an empty build
+folder and an empty home folder, rebuilt both levels of the base from the RTL
+to GDS, made the change on the routed base tile, ran the sign-off command on
+all four configurations and the project's own checks, and built the hand-off
+of the changed levels. It started on 2026-12-24 at 03:45 UTC, ran for
+1 h 54 min 10 s and exited 0. Then `signoff run --release` ran once on each
+configuration in the same clone, one after the other:
 
-| Configuration | first release run, d463b77, `--record` | release run, ed53f48, `--record` | `signoff run --release`, ed53f48 |
-|---|---|---|---|
-| `signoff/txp_tile.toml`, base tile | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed (figures held to the record) |
-| `signoff/txp_top.toml`, base top | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (figures held to the record) |
-| `signoff/txp_tile_eco.toml`, changed tile | SIGNOFF PASS, 28 passed (frozen 7 of 7, goals 6 of 6) | SIGNOFF PASS, 28 passed (frozen 7 of 7, goals 6 of 6) | not run |
-| `signoff/txp_top_eco.toml`, changed top | SIGNOFF OPEN, 28 passed; open: frozen and goals, pending as `tool:` items | not ended at the stop | not run |
+| Configuration | `make signoff SIGNOFF_ARGS=--record` | `signoff run --release` |
+|---|---|---|
+| `signoff/txp_tile.toml`, base tile | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed (`record` 15 of 15 figures as recorded) |
+| `signoff/txp_top.toml`, base top | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (`record` 18 of 18) |
+| `signoff/txp_tile_eco.toml`, changed tile | SIGNOFF PASS, 28 passed (frozen 7 of 7, goals 6 of 6) | SIGNOFF PASS, 29 passed (frozen 7 of 7, goals 6 of 6, `record` 15 of 15) |
+| `signoff/txp_top_eco.toml`, changed top | SIGNOFF OPEN, 28 passed; open: frozen and goals, pending as `tool:` items | SIGNOFF FAIL, 29 passed; failed: frozen and goals, the same `tool:` items (a release run takes no pending item) |
 
 The changed top is not signed off. Sign-off's frozen check stops with
 "frozen.start is the final layout itself": the top over the changed tile keeps
@@ -57,8 +53,16 @@ read either (the router writes database schema 0.139, sign-off reads up to
 measures, so they stay open with it. The three rows in `signoff/pending` say
 so, with reasons that start with `tool:`. `make eco-top-unchanged` stands in:
 it finds no cell and no net of the top changed against the base's DEF, and it
-fails on the changed tile, whose wiring differs from its base. The check gave
-the same refusal again at this release.
+fails on the changed tile, whose wiring differs from its base. The check was
+tried again in this release run and gave the same refusal. Issue 18 asks for
+SIGNOFF PASS on all four configurations, so it stays open on this item alone.
+
+Two earlier release runs, at d463b77 and ed53f48, built the same layouts:
+the final DEF files of all four levels are equal byte for byte, the GDS files
+hold the same shapes (KLayout's layout comparison), and every other hand-off
+file is equal byte for byte. The first stopped at a fault of the power
+breakdown script, which ed53f48 mends; the second was stopped unfinished by the
+end of a session ([runs/release-1.3.rst](runs/release-1.3.rst)).
 
 <img src="runs/txp_top_spares.png" alt="txp_top placed cells, spares in red" width="480"> <img src="runs/txp_tile_spares.png" alt="txp_tile placed cells, spares in red" width="120">
 
@@ -73,28 +77,63 @@ the same refusal again at this release.
 | flat `func` setup SS / hold FF | +23.2 / +7.4 ps | +33.1 / +7.5 ps | +33.1 / +7.5 ps |
 | flat `shift` setup SS / hold FF | +293.5 / +7.4 ps | +161.9 / +7.5 ps | +161.1 / +7.5 ps |
 | insertion, every register, SS | 494.6 to 536.2 ps | 503.9 to 544.4 ps | the same |
-| power at the workload | 150.4 mW | 150.0 mW | 150.0 mW |
+| power at the workload | 150.4 mW | 150.0 mW (tile 9.006 mW, of it 0.0004 mW in spares) | 150.0 mW (tile 9.006 mW) |
 | power, each tile at its own activity in the top's workload (`make power-tiles`) | 46.4 mW | 46.1 mW | not run |
 | static IR, top VDD / VSS | 0.90% / 1.11% | 0.88% / 1.02% | 0.88% / 1.02% |
 | top mutants, all / control | 29 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 |
 | global route overflow, tile / top | 779 / 330 | 680 / 1,623 (open; see the release notes) | no new global route |
-| DRC windows read, tile / top spine | 66 of 66 / 235 of 235 | not drawn beyond seed 0 | tile 66 of 66 (seeds 0 to 6 and 8) / spine 208 of 235 (seeds 0 to 2); no judged marker ([runs/drc-windows.rst](runs/drc-windows.rst)) |
+| DRC windows read, tile / top spine | 66 of 66 / 235 of 235 | seed 0 only | tile 66 of 66 (seeds 0 to 6 and 8) / spine 227 of 235 (seeds 0 to 5 and 8); no judged marker ([runs/drc-windows.rst](runs/drc-windows.rst)) |
 | change: nets rerouted, cells changed | | | 14, none |
 
-The 1.3 columns come from the first release run at d463b77: its four
-sign-offs and the project's checks up to the decoupling report, and, for the
-steps after its stop (power breakdown, per-tile power, change record, scan
-flush, flat timing and insertion over the changed tile, hand-off), the same
-make targets in that clone with the mended script, with the sign-off targets
-marked as made so that they did not run again. The run at ed53f48 gave the
-same sign-off figures as far as it had gone. The in-progress notes gave 574
-tracks for the tile's overflow; the release runs' global route logs give 680,
-and the 574 could not be traced to a log.
+Every 1.3 figure comes from the release run at 17b0aef: its four sign-offs and
+the project's checks in the same `make signoff`. The changed tile's power by
+group was read by hand with `scripts/power_breakdown.py` on that run's
+sign-off table: 9.006 mW, of it 0.0005 mW in its 357 spares, 331 of them with
+every output open. The drc draws beyond seed 0 ran on the build folder of the
+run at d463b77, whose layouts are those of 17b0aef.
 
-Continuous integration (`bash .ci/run` on a clean clone of ed53f48, with an
-empty home folder) passed in 25 min 26 s, over the 20 minutes aimed at,
-while the release run shared the machine; the commits after it change only
-records, documents and the drc seed lists.
+Continuous integration (`bash .ci/run` on a clean clone, with an empty home
+folder) passed at 17b0aef when it landed, in 20 min 7 s; the commits after it
+change only records and documents. A run on a clean clone of the records
+commit is given in the status table below once made.
+
+## Status against the specification, release 1.3
+
+Every figure below comes from the release run at 17b0aef unless its row names
+another run.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| records bit-exact against the reference model | every record | 1,525 model cases and every bench run pass at 6, 8 and 10 multipliers; the patched model, benches and directed test pass at 6, 8 and 10 | `make test` and `make eco-test` in CI, 17b0aef |
+| sustained throughput, tracks per 1,000 cycles | at least 2,000 at 10 multipliers (locked goal) | 2,000 | release run, top sign-off, workload run |
+| latency, port to port | at most 40 cycles, constant | 28, spread 0 | release run, top sign-off, workload run |
+| tile size | estimate about 30,000 cells, at most 60,000 | 19,323 synthesized (19,285 for the changed tile's patched RTL), 23,071 placed of which 357 spares | release run, tile sign-offs |
+| top size (own cells) | estimate about 13,000, at most 26,000 | 9,896 synthesized, 17,256 placed of which 238 spares | release run, top sign-off |
+| cells placed in all | estimate about 493,000 | 386,392 (16 x 23,071 + 17,256), 380,442 without spares; taps, fillers and decap cells not counted | release run, both sign-offs |
+| tile outline | 2:1 at 58% starting utilization, die area at most 5,972 um2 | 54.641 x 109.282 um (5,971.3 um2), the frozen outline; 62.0% placed, 65.3% routed | release run, tile sign-off and floorplan check |
+| top die, channels | two rows of eight tiles, die area at most 125,900 um2, channels at most 12 um | 467.208 x 269.46 um (125,893.9 um2), channels 3.679 um | release run, top sign-off and floorplan check |
+| setup at SS, hold at FF, each level | not negative; at least +15 ps of setup | tile +54.6 ps, +7.0 ps; top +45.9 ps, +9.9 ps; the changed levels the same | release run, four sign-offs |
+| flat timing, both levels | not negative; at least +15 ps of setup | func: setup +33.1 ps (SS), hold +7.5 ps (FF); shift: setup +161.9 ps (SS), hold +7.5 ps (FF); over the changed tile +33.1, +7.5, +161.1, +7.5 ps | release run, `make top-flat top-eco-flat` |
+| insertion from the top's `clk` port to every register | at most 590 ps, spread at most 100 ps | SS 503.9 to 544.4 ps (spread 40.4 ps); FF 311.1 to 347.1 ps (spread 36.0 ps) | release run, `make top-insertion` |
+| clock offsets across the tile's edge | within what the tile's early budgets assume (88 and 69 ps at SS, 68 and 42 ps at FF) | inputs 72.1 ps, outputs 57.0 ps (SS); 55.9 ps, 28.6 ps (FF) | release run, `make top-insertion` |
+| port skew at the port registers | at most 47.2 ps | top 19.6 ps, tile 15.6 ps | release run, both sign-offs |
+| static IR drop, each rail | tile 0.5%, top 1.5%, 2% in all | tile VDD 0.14%, VSS 0.14%; top VDD 0.88%, VSS 1.02%; together 1.02% and 1.16% (top on the bump model of the floorplan document) | release run, both sign-offs |
+| decoupling | no limit; the project's budget is ten times each level's switched capacitance | tile 25.5 pF each (10,564 LVT decap cells, 82.6% of its free sites, budget 195 pF not reachable in the outline); top 112.0 pF (25,921 RVT cells, 38.2%, budget 112 pF) | release run, both flows and `make decap-budget` |
+| SLVT share | at most 35% of each level's cells | tile 17.6% placed, 24.4% routed; top 0% | release run, `make slvt-check slvt-final` |
+| power at the workload | at most 158 mW | 150.0 mW (sixteen tiles 144.1 mW, top 5.9 mW), func mode at TT | release run, both sign-offs |
+| hold buffers per tile | at most 1,200 | 737 | release run, `scripts/cell_breakdown.py` on the tile's final DEF |
+| tile placed cells, the design's own | at most 22,800 | 22,714 (met); 23,071 with the 357 spares | release run, tile sign-off |
+| spare cells | about 1 to 2% of each level's placed cells | tile 357 (1.6%), top 238 (1.4%) | release run, both flows |
+| scripted registers off their slice | none, at every checkpoint | none: 1,120 of 1,120 on their slices at each checkpoint of the tile flow | release run, tile flow |
+| scan flush through every chain, STIL description | all chains | tile 4 chains, top 20 chains pass and match their descriptions, base and changed | release run, `make scanflush-tile scanflush-top eco-scanflush` |
+| four-state reset check | no control output unknown | tile and top pass | `make test` in CI, 17b0aef |
+| global route overflow | none | tile 680, top 1,623 tracks over the derated capacity, none over the physical tracks at the router's stop; detailed routing clean (open, pending) | release run, both flows |
+| DRC windows | every window without a judged marker | changed tile: all 66 windows read by seeds 0 to 6 and 8; changed top: 227 of the 235 spine windows and 730 of 1,269 in all, read by seeds 0 to 5 and 8 (the other eight spine windows: see Open items); no judged marker | release run (seed 0) and `--only drc` runs on the same layouts, [runs/drc-windows.rst](runs/drc-windows.rst) |
+| mutants and coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | tile 30 of 30 and 20 of 20, top 30 of 30 and 19 of 20, at base and changed levels; lines and branches 100% | release run, four sign-offs |
+| the change in metal alone | no cell added, moved, resized or removed; nets rerouted kept to what the change needs | changed tile: 0 cells added, removed, moved or resized, 14 nets rerouted, 5 spares used (sign-off's frozen check and goals); top: no cell and no net changed (`make eco-top-unchanged`; sign-off's check is open as a `tool:` item) | release run, changed tile sign-off and `make eco-record eco-top-unchanged` |
+| hand-off views | GDS, LEF, per-corner Liberty, constraints | the changed levels: GDS, LEF (byte for byte the base's), Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, STIL scan chains, with checksums; LEF and Liberty pins agree with each netlist's ports (534 tile, 1,045 top port bits) | release run, `make handoff` with its view check |
+| continuous integration on a clean clone | passes, aims at 20 minutes | passes in 20 min 7 s | `bash .ci/run` at this project's stop 20, 17b0aef |
+| sign-off of the four configurations | SIGNOFF PASS | base tile PASS, base top PASS, changed tile PASS, changed top OPEN (frozen and goals, `tool:` items); `--release` as in the table above | release run at 17b0aef |
 
 ## Release 1.2
 
@@ -149,64 +188,33 @@ buffers). What limits it is the 672 cells that the power recovery puts at the
 tile's pin edge, 336 isolation gates and the 336 port buffers that sign-off
 asks for in front of them; the recovery record gives the attempts.
 
-Every figure below comes from the release run at e3aec27 unless its row names
-another run.
-
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| records bit-exact against the reference model | every record | 1,525 model cases and every bench run pass at 6, 8 and 10 multipliers | `make test` in CI, e320955 |
-| sustained throughput, tracks per 1,000 cycles | at least 2,000 at 10 multipliers (locked goal) | 2,000 | release run, top sign-off, workload run |
-| latency, port to port | at most 40 cycles, constant | 28, spread 0 | release run, top sign-off, workload run |
-| tile size | estimate about 30,000 cells, at most 60,000 | 19,323 synthesized, 22,938 placed | release run, tile sign-off |
-| top size (own cells) | estimate about 13,000, at most 26,000 | 9,882 synthesized, 17,045 placed | release run, top sign-off |
-| cells placed in all | estimate about 493,000 | 384,053 (16 x 22,938 + 17,045), taps, fillers and decap cells not counted; the specification gives the reason | release run, both sign-offs |
-| tile outline | 2:1 at 58% starting utilization, die area at most 5,972 um2 | 54.641 x 109.282 um (5,971.3 um2), the frozen outline; 61.4% placed, 64.4% routed | release run, tile sign-off and floorplan check |
-| top die, channels | two rows of eight tiles, die area at most 125,900 um2, channels at most 12 um | 467.208 x 269.46 um (125,893.9 um2), channels 3.679 um | release run, top sign-off and floorplan check |
-| setup at SS, hold at FF, each level | not negative; at least +15 ps of setup for release 1.2 | tile +50.9 ps, +8.4 ps; top +31.9 ps, +8.4 ps | release run, both sign-offs |
-| flat timing, both levels | not negative; at least +15 ps of setup for release 1.2 | func: setup +23.2 ps (SS), hold +7.4 ps (FF); shift: setup +293.5 ps (SS), hold +7.4 ps (FF) | release run, `make top-flat` |
-| insertion from the top's `clk` port to every register | at most 590 ps, spread at most 100 ps | SS 494.6 to 536.2 ps (spread 41.5 ps); FF 307.7 to 349.9 ps (spread 42.2 ps) | release run, `make top-insertion` |
-| clock offsets across the tile's edge | within what the tile's early budgets assume (88 and 69 ps at SS, 68 and 42 ps at FF) | inputs 69.3 ps, outputs 54.4 ps (SS); 54.9 ps, 24.1 ps (FF) | release run, `make top-insertion` |
-| port skew at the port registers | at most 47.2 ps | top 17.7 ps, tile 17.9 ps | release run, top sign-off |
-| static IR drop, each rail | tile 0.5%, top 1.5%, 2% in all | tile VDD 0.17%, VSS 0.17%; top VDD 0.90%, VSS 1.11%; together 1.07% and 1.28% (top on the bump model of the floorplan document) | release run, both sign-offs |
-| decoupling | no limit; the project's budget is ten times each level's switched capacitance | tile 25.7 pF each (10,661 LVT decap cells, 82.6% of its free sites, budget 195 pF not reachable in the outline); top 112.0 pF (25,924 RVT cells, 38.1%, budget 112 pF) | release run, both flows and `make decap-budget` |
-| SLVT share | at most 35% of each level's cells | tile 17.9% placed, 24.5% routed; top 0% | release run, `make slvt-check slvt-final` |
-| power at the workload | at most 158 mW for release 1.2 | 150.4 mW (sixteen tiles 144.6 mW, top 5.8 mW), func mode at TT | release run, both sign-offs |
-| hold buffers per tile | at most 1,200 for release 1.2 | 974 | release run, `scripts/cell_breakdown.py` on the tile's final DEF |
-| tile placed cells | at most 22,800 for release 1.2 | 22,938 (missed) | release run, tile sign-off |
-| scripted registers off their slice | none, at every checkpoint | none at the five checkpoints of the tile flow | release run, tile flow |
-| scan flush through every chain, STIL description | all chains | tile 4 chains, top 20 chains pass and match their descriptions | release run, `make scanflush-tile scanflush-top` |
-| four-state reset check | no control output unknown | tile and top pass | `make test` in CI, e320955 |
-| global route overflow | none | tile 779, top 330 tracks over the derated capacity, none over the physical tracks at the router's stop; detailed routing clean (open, pending) | release run, both flows |
-| DRC windows | every window without a judged marker | tile: all 66 windows read by seeds 0 to 8, no judged marker; top: all 235 windows on the spine and 1,015 of 1,269 in all read by seeds 0 to 11, 18, 24, 25, 28 and 50, no judged marker | release run (seed 0) and `--only drc` runs on the layouts of e3aec27, [runs/drc-windows.rst](runs/drc-windows.rst) |
-| mutants and coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | tile 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20; lines and branches 100% at both levels | release run, both sign-offs |
-| hand-off views | GDS, LEF, per-corner Liberty, constraints | both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, STIL scan chains, with checksums; LEF and Liberty pins agree with each netlist's ports | release run, `make handoff` with its view check |
-| continuous integration on a clean clone | passes, aims at 20 minutes | passes in 14 min 4 s | `bash .ci/run`, 96bc840 (the commits after the release commit add the extreme track bench, documents, records and the DRC seed lists) |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; with `--release`: SIGNOFF PASS, 28 passed (figures held to the record) | release run; `--release` run at e3aec27 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with `--release`: SIGNOFF PASS, 30 passed (figures held to the record) | release run; `--release` run at e3aec27 |
+The status of release 1.2 against every target is the table of this README
+at its records commit 96bc840; its notes are in
+[doc/release-1.2.rst](doc/release-1.2.rst).
 
 ## Open items
 
-- The tile's placed-cell target of release 1.2 (at most 22,800) is missed at
-  22,938 after three changes aimed at it; the 336 isolation gates and their
-  336 port buffers at the pin edge limit it
-  ([runs/recovery-1.2.rst](runs/recovery-1.2.rst)).
-- Global route overflow against the router's derated capacity: tile 779 and
-  top 330 tracks (499 and 985 at release 1.1), one to three on single gcell
-  edges that keep free physical tracks; detailed routing is clean. The fixed
-  register columns where the buses cross limit it, and at release 1.2 the
-  tile's lower left adds 290 tracks where the isolation gates' wires leave the
-  pin edge. The router stops at the first round with no edge short of physical
-  tracks, so each figure moves with its placement. The attempts are recorded
-  in [runs/global-route-overflow.rst](runs/global-route-overflow.rst) and
+- Issue 18 (release 1.3) stays open: the top over the changed tile is
+  SIGNOFF OPEN, not PASS. Sign-off's frozen check refuses a start equal to the
+  final layout, which that top must be, and the change's goals at the top read
+  its figures. Both are `tool:` rows in `signoff/pending`;
+  `make eco-top-unchanged` stands in.
+- Global route overflow against the router's derated capacity: tile 680 and
+  top 1,623 tracks at 1.3 (779 and 330 at 1.2, 499 and 985 at 1.1), one to
+  three on single gcell edges that keep free physical tracks; detailed routing
+  is clean. The fixed register columns where the buses cross limit it; the
+  top's rise at 1.3 is spread along the whole spine, not at the spare
+  clusters ([doc/release-1.3.rst](doc/release-1.3.rst)). The router stops at
+  the first round with no edge short of physical tracks, so each figure moves
+  with its placement. The attempts are recorded in
+  [runs/global-route-overflow.rst](runs/global-route-overflow.rst) and
   [runs/top-route.rst](runs/top-route.rst); none removed it, so DR-9's test
   stays open and `signoff/pending` lists it.
-- Sign-off's drc draws its windows. On the 1.2 layouts, seeds 0 to 8 read all
-  66 of the tile's windows, and seventeen seeds read all 235 windows on the
-  top's spine and 1,015 of its 1,269 windows. On the 1.3 changed levels,
-  seeds 0 to 6 and 8 read all 66 of the tile's windows, and seeds 0 to 2 read
-  208 of the 235 spine windows and 466 of the top's 1,269; the draws of
-  seeds 3 to 8, 10 and 11 that hold 23 of the other 27 were stopped before
-  their end, and no draw of seeds 1 to 11 holds the last four. No run found a
+- Sign-off's drc draws its windows. On the 1.3 changed levels, seeds 0 to 6
+  and 8 read all 66 of the tile's windows, and seeds 0 to 5 and 8 read 227 of the 235 windows on the changed top's spine
+  and 730 of its 1,269 windows. Of the other eight, seeds 6, 16 and 18 hold
+  four and were still running when this was written, seeds 10 and 11 hold one
+  each, and the last two were in no draw of seeds 1 to 19. No run found a
   judged marker. [runs/drc-windows.rst](runs/drc-windows.rst) gives the
   coverage.
 - The tile's decap covers 1.5 times its switched capacitance, not the ten
@@ -231,15 +239,6 @@ another run.
   the top's workload: 46.1 mW for the 1.3 base against sign-off's 150.0 mW,
   and 165.5 mW for the sixteen tiles while the streams run
   ([scripts/power_tiles/README.rst](scripts/power_tiles/README.rst)).
-- Release 1.3's top overflow rose to 1,623 tracks, spread along the spine
-  ([doc/release-1.3.rst](doc/release-1.3.rst)).
-- The top over the changed tile is SIGNOFF OPEN, not PASS: sign-off's frozen
-  check refuses a start equal to the final layout, which that top must be,
-  and the change's goals at the top read its figures. Both are `tool:` rows
-  in `signoff/pending`; `make eco-top-unchanged` stands in.
-- The release run of 1.3 at ed53f48 had not ended when the session stopped,
-  so the changed levels' `--release` runs, the hand-off from that run and the
-  release's drc draws beyond those above are still to be made.
 - The timing views leave out exceptions with `-to` or `-through` points, so the
   top's `func` view is tighter on `scan_out` than its SDC.
 - `scan_en` is held by case analysis in both modes, so its own transitions are
