@@ -417,33 +417,93 @@ took 647 to 702 s each with two threads.
      - 65
      - 66
 
-The changed top's seeds 1 and 2 ran in full; with seed 0 they read 208 of the
-235 windows that touch the spine rows (y = 109.8 to 159.7 um) and 466 of the
-top's 1,269 windows. Each passed with no judged marker, and 186,488 to
-193,307 markers of the rules that stock blocks break too. They took 11,483 and
-11,522 s with three threads, while the release runs and up to nine other draws
-shared the machine. The first seed that read each spine window, from north to
-south, west to east (``-`` not read)::
+The changed top's further seeds ran in full once their draw was known to
+hold a spine window that no earlier seed read. With seed 0, twelve further
+seeds read 234 of the 235 windows that touch the spine rows (y = 109.8 to
+159.7 um) and 966 of the top's 1,269 windows. Every run passed with no judged
+marker, and 186,488 to 197,610 markers of the rules that stock blocks break
+too. Seeds 1 and 2 took 11,483 and 11,522 s with three threads, while the
+release runs and up to nine other draws shared the machine; the others took
+3,742 to 6,407 s with three threads, beside the release run at 17b0aef, its
+``--release`` runs and up to four other draws.
 
-     149.7 to 159.7   0  0  0  0  1  0  0  0  0  0  2  0  0  0  0  0  0  1  0  0  0  -  0  0  0  0  0  0  2  1  0  0  0  1  0  1  0  0  1  1  0  0  0  0  -  1  1
-     139.7 to 149.7   0  0  0  1  0  1  0  0  1  0  0  0  0  -  0  2  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  -  1  2  0  0  0
-     129.7 to 139.7   0  0  2  1  -  -  2  -  -  0  0  0  -  -  -  -  -  1  0  0  0  0  0  0  0  0  0  0  0  -  2  0  1  -  -  1  -  0  -  2  -  -  1  1  0  0  0
-     119.8 to 129.7   0  0  1  0  0  0  0  0  0  0  0  0  0  0  0  0  0  1  1  0  0  0  0  0  0  0  0  0  1  0  2  2  1  0  0  0  1  0  1  0  1  -  -  1  0  0  0
-     109.8 to 119.8   0  1  0  0  1  0  0  0  0  0  -  0  1  0  0  0  0  -  0  0  0  1  2  0  0  0  0  0  1  1  0  0  1  0  0  0  0  0  0  1  1  0  1  -  -  -  0
+.. list-table::
+   :header-rows: 1
 
-The other 27 spine windows are not read on the 1.3 layouts. The screening
-found 23 of them in the draws of seeds 3 to 8, 10 and 11 (seed 9 held none),
-but those runs were stopped before their deck had read every window: with
-ten top draws at once, the machine ran out of memory and the kernel stopped
-the top's sign-off in the second release run, so the draws were cut to two,
-and four draws started again later were stopped to leave the release runs the
-machine. No report of theirs is counted. The screening of seeds 1 to 11 found
-no draw holding the last four spine windows, at columns 7, 16 and 29 of the
-middle row and column 44 of the north row, counting from column 0 at the
-west edge, each 9.94 um wide. As at 1.2, these hold few wires, so the draw
-reaches them late.
+   * - Seed
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 8
+     - 10
+     - 11
+     - 16
+     - 18
+     - 24
+   * - new spine windows
+     - 159
+     - 38
+     - 11
+     - 8
+     - 5
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+   * - spine windows read so far
+     - 159
+     - 197
+     - 208
+     - 216
+     - 221
+     - 224
+     - 225
+     - 228
+     - 230
+     - 231
+     - 232
+     - 233
+     - 234
+   * - windows read so far, of 1,269
+     - 254
+     - 375
+     - 466
+     - 548
+     - 615
+     - 682
+     - 737
+     - 780
+     - 825
+     - 863
+     - 898
+     - 937
+     - 966
+
+The first seed that read each spine window, from north to south, west to
+east (``-`` not read)::
+
+     149.7 to 159.7   0  0  0  0  1  0  0  0  0  0  2  0  0  0  0  0  0  1  0  0  0  3  0  0  0  0  0  0  2  1  0  0  0  1  0  1  0  0  1  1  0  0  0  0 24  1  1
+     139.7 to 149.7   0  0  0  1  0  1  0  0  1  0  0  0  0  3  0  2  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  5  1  2  0  0  0
+     129.7 to 139.7   0  0  2  1  4  6  2 16 10  0  0  0  5  8  4  5 18  1  0  0  0  0  0  0  0  0  0  0  0  -  2  0  1  3  4  1  8  0  4  2 10  3  1  1  0  0  0
+     119.8 to 129.7   0  0  1  0  0  0  0  0  0  0  0  0  0  0  0  0  0  1  1  0  0  0  0  0  0  0  0  0  1  0  2  2  1  0  0  0  1  0  1  0  1  4  8  1  0  0  0
+     109.8 to 119.8   0  1  0  0  1  0  0  0  0  0  3  0  1  0  0  0  0  3  0  0  0  1  2  0  0  0  0  0  1  1  0  0  1  0  0  0  0  0  0  1  1  0  1  3 11  3  0
+
+Seeds 3 to 34 were screened. Seeds 7, 9, 12, 13, 14, 15, 17, 19 to 23 and 25
+to 32 and 34 held no window that an earlier kept seed did not also read, and
+were stopped at their cut (seed 12 was first kept for (36, 13) and then
+stopped, since seed 8 holds that window too; seed 7's (40, 13) is also in
+seed 16's draw). The last spine window, (29, 13), column 29 of the
+middle row, is in the draw of seed 33, found at 08:36 UTC. That run had not
+ended when this record was written, so the window is not counted as read.
 
 ``make drc-windows-tile`` runs the changed tile's seeds 1 to 6 and 8, and
-``make drc-windows-top`` the changed top's seeds 1 and 2, after ``make
-signoff``. Seeds 3 to 8, 10 and 11 of the changed top, and a search for the
-last four windows, are still to be run.
+``make drc-windows-top`` the changed top's seeds 1 to 6, 8, 10, 11, 16, 18 and 24, after ``make
+signoff``.
