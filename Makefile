@@ -180,7 +180,7 @@ power-breakdown: signoff-top
 DRC_TILE_CONFIG ?= txp_tile_eco
 DRC_TOP_CONFIG ?= txp_top_eco
 DRC_SEEDS_TILE ?= 1 2 3 4 5 6 8
-DRC_SEEDS_TOP ?= 1 2 3 4 5 6 8 10 11 16 18 24
+DRC_SEEDS_TOP ?= 1 2 3 4 5 6 8 10 11 16 18 24 33
 drc_def = build/$(1)/$(if $(findstring _eco,$(2)),eco_final,final)/$(1).def
 drc_windows = $(PYTHON) scripts/drc_windows.py --def $(call drc_def,$(1),$(2)) --json build/signoff/drc_$(2).json \
 	  0=build/signoff/$(2) $(foreach seed,$(3),$(seed)=build/signoff/drc_$(2)_$(seed))

@@ -211,10 +211,9 @@ at 1.0 to 1.2, the figure moves with the placement. The row stays pending.
 What was not run
 ----------------
 
-* drc on the changed top: seeds 0 to 6, 8, 10, 11, 16, 18 and 24 read
-  234 of the 235 spine windows and 966 of 1,269 in all, with no judged
-  marker; the last spine window, (29, 13), is in seed 33's draw, which had
-  not ended when this was landed (``runs/drc-windows.rst``). The
+* drc on the changed top: seeds 0 to 6, 8, 10, 11, 16, 18, 24 and 33
+  read all 235 spine windows but only 994 of 1,269 in all, with no judged
+  marker; the 275 others, over the tile rows, were not read (``runs/drc-windows.rst``). The
   changed tile's 66 windows were all read.
 * ``make power-tiles`` on the changed tile, and the power breakdown of the
   changed top (only the tile's views differ under it).

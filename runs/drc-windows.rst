@@ -418,13 +418,13 @@ took 647 to 702 s each with two threads.
      - 66
 
 The changed top's further seeds ran in full once their draw was known to
-hold a spine window that no earlier seed read. With seed 0, twelve further
-seeds read 234 of the 235 windows that touch the spine rows (y = 109.8 to
-159.7 um) and 966 of the top's 1,269 windows. Every run passed with no judged
+hold a spine window that no earlier seed read. With seed 0, thirteen further
+seeds read all 235 windows that touch the spine rows (y = 109.8 to
+159.7 um) and 994 of the top's 1,269 windows. Every run passed with no judged
 marker, and 186,488 to 197,610 markers of the rules that stock blocks break
 too. Seeds 1 and 2 took 11,483 and 11,522 s with three threads, while the
 release runs and up to nine other draws shared the machine; the others took
-3,742 to 6,407 s with three threads, beside the release run at 17b0aef, its
+3,364 to 6,407 s with three threads, beside the release run at 17b0aef, its
 ``--release`` runs and up to four other draws.
 
 .. list-table::
@@ -444,6 +444,7 @@ release runs and up to nine other draws shared the machine; the others took
      - 16
      - 18
      - 24
+     - 33
    * - new spine windows
      - 159
      - 38
@@ -454,6 +455,7 @@ release runs and up to nine other draws shared the machine; the others took
      - 1
      - 3
      - 2
+     - 1
      - 1
      - 1
      - 1
@@ -472,6 +474,7 @@ release runs and up to nine other draws shared the machine; the others took
      - 232
      - 233
      - 234
+     - 235
    * - windows read so far, of 1,269
      - 254
      - 375
@@ -486,13 +489,14 @@ release runs and up to nine other draws shared the machine; the others took
      - 898
      - 937
      - 966
+     - 994
 
 The first seed that read each spine window, from north to south, west to
 east (``-`` not read)::
 
      149.7 to 159.7   0  0  0  0  1  0  0  0  0  0  2  0  0  0  0  0  0  1  0  0  0  3  0  0  0  0  0  0  2  1  0  0  0  1  0  1  0  0  1  1  0  0  0  0 24  1  1
      139.7 to 149.7   0  0  0  1  0  1  0  0  1  0  0  0  0  3  0  2  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  5  1  2  0  0  0
-     129.7 to 139.7   0  0  2  1  4  6  2 16 10  0  0  0  5  8  4  5 18  1  0  0  0  0  0  0  0  0  0  0  0  -  2  0  1  3  4  1  8  0  4  2 10  3  1  1  0  0  0
+     129.7 to 139.7   0  0  2  1  4  6  2 16 10  0  0  0  5  8  4  5 18  1  0  0  0  0  0  0  0  0  0  0  0 33  2  0  1  3  4  1  8  0  4  2 10  3  1  1  0  0  0
      119.8 to 129.7   0  0  1  0  0  0  0  0  0  0  0  0  0  0  0  0  0  1  1  0  0  0  0  0  0  0  0  0  1  0  2  2  1  0  0  0  1  0  1  0  1  4  8  1  0  0  0
      109.8 to 119.8   0  1  0  0  1  0  0  0  0  0  3  0  1  0  0  0  0  3  0  0  0  1  2  0  0  0  0  0  1  1  0  0  1  0  0  0  0  0  0  1  1  0  1  3 11  3  0
 
@@ -501,9 +505,9 @@ to 32 and 34 held no window that an earlier kept seed did not also read, and
 were stopped at their cut (seed 12 was first kept for (36, 13) and then
 stopped, since seed 8 holds that window too; seed 7's (40, 13) is also in
 seed 16's draw). The last spine window, (29, 13), column 29 of the
-middle row, is in the draw of seed 33, found at 08:36 UTC. That run had not
-ended when this record was written, so the window is not counted as read.
+middle row, is in the draw of seed 33, found at 08:36 UTC; that run passed
+with no judged marker and 191,305 stock markers in 3,364 s.
 
 ``make drc-windows-tile`` runs the changed tile's seeds 1 to 6 and 8, and
-``make drc-windows-top`` the changed top's seeds 1 to 6, 8, 10, 11, 16, 18 and 24, after ``make
+``make drc-windows-top`` the changed top's seeds 1 to 6, 8, 10, 11, 16, 18, 24 and 33, after ``make
 signoff``.

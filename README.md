@@ -82,7 +82,7 @@ end of a session ([runs/release-1.3.rst](runs/release-1.3.rst)).
 | static IR, top VDD / VSS | 0.90% / 1.11% | 0.88% / 1.02% | 0.88% / 1.02% |
 | top mutants, all / control | 29 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 |
 | global route overflow, tile / top | 779 / 330 | 680 / 1,623 (open; see the release notes) | no new global route |
-| DRC windows read, tile / top spine | 66 of 66 / 235 of 235 | seed 0 only | tile 66 of 66 (seeds 0 to 6 and 8) / spine 234 of 235 (seeds 0 to 6, 8, 10, 11, 16, 18 and 24); no judged marker ([runs/drc-windows.rst](runs/drc-windows.rst)) |
+| DRC windows read, tile / top spine | 66 of 66 / 235 of 235 | seed 0 only | tile 66 of 66 (seeds 0 to 6 and 8) / spine 235 of 235 (seeds 0 to 6, 8, 10, 11, 16, 18, 24 and 33); no judged marker ([runs/drc-windows.rst](runs/drc-windows.rst)) |
 | change: nets rerouted, cells changed | | | 14, none |
 
 Every 1.3 figure comes from the release run at 17b0aef: its four sign-offs and
@@ -128,7 +128,7 @@ another run.
 | scan flush through every chain, STIL description | all chains | tile 4 chains, top 20 chains pass and match their descriptions, base and changed | release run, `make scanflush-tile scanflush-top eco-scanflush` |
 | four-state reset check | no control output unknown | tile and top pass | `make test` in CI, 2175e2f |
 | global route overflow | none | tile 680, top 1,623 tracks over the derated capacity, none over the physical tracks at the router's stop; detailed routing clean (open, pending) | release run, both flows |
-| DRC windows | every window without a judged marker | changed tile: all 66 windows read by seeds 0 to 6 and 8; changed top: 234 of the 235 spine windows and 966 of 1,269 in all, read by seeds 0 to 6, 8, 10, 11, 16, 18 and 24 (the last one: see Open items); no judged marker | release run (seed 0) and `--only drc` runs on the same layouts, [runs/drc-windows.rst](runs/drc-windows.rst) |
+| DRC windows | every window without a judged marker | changed tile: all 66 windows read by seeds 0 to 6 and 8; changed top: all 235 spine windows and 994 of 1,269 in all, read by seeds 0 to 6, 8, 10, 11, 16, 18, 24 and 33; no judged marker | release run (seed 0) and `--only drc` runs on the same layouts, [runs/drc-windows.rst](runs/drc-windows.rst) |
 | mutants and coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | tile 30 of 30 and 20 of 20, top 30 of 30 and 19 of 20, at base and changed levels; lines and branches 100% | release run, four sign-offs |
 | the change in metal alone | no cell added, moved, resized or removed; nets rerouted kept to what the change needs | changed tile: 0 cells added, removed, moved or resized, 14 nets rerouted, 5 spares used (sign-off's frozen check and goals); top: no cell and no net changed (`make eco-top-unchanged`; sign-off's check is open as a `tool:` item) | release run, changed tile sign-off and `make eco-record eco-top-unchanged` |
 | hand-off views | GDS, LEF, per-corner Liberty, constraints | the changed levels: GDS, LEF (byte for byte the base's), Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, STIL scan chains, with checksums; LEF and Liberty pins agree with each netlist's ports (534 tile, 1,045 top port bits) | release run, `make handoff` with its view check |
@@ -211,10 +211,9 @@ at its records commit 96bc840; its notes are in
   [runs/top-route.rst](runs/top-route.rst); none removed it, so DR-9's test
   stays open and `signoff/pending` lists it.
 - Sign-off's drc draws its windows. On the 1.3 changed levels, seeds 0 to 6
-  and 8 read all 66 of the tile's windows, and seeds 0 to 6, 8, 10, 11, 16, 18 and 24 read 234 of the 235 windows on the
-  changed top's spine and 966 of its 1,269 windows. The last spine window,
-  (29, 13), is in the draw of seed 33, which had not ended when this was
-  landed, so it is not read. No run found a
+  and 8 read all 66 of the tile's windows, and seeds 0 to 6, 8, 10, 11, 16, 18, 24 and 33 read all 235 windows on the
+  changed top's spine and 994 of its 1,269 windows; the 275 others, over the
+  tile rows, were not read. No run found a
   judged marker. [runs/drc-windows.rst](runs/drc-windows.rst) gives the
   coverage.
 - The tile's decap covers 1.5 times its switched capacitance, not the ten
