@@ -389,4 +389,6 @@ Open after sign-off
        the base's, and the change's goals at the top read its figures.
      - SIGNOFF OPEN in the release run at 17b0aef; pending as ``tool:``
        items. ``make eco-top-unchanged`` stands in (no cell or net of the top
-       changed; fails on the changed tile).
+       changed; fails on the changed tile) Tried again on 2026-12-24
+       with signoff 1.6d (``--only frozen`` on the release run's build): the
+       same refusal.

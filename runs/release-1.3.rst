@@ -68,6 +68,28 @@ build/txp_tile/eco_final/txp_tile.v --port in_data``): 9.006 mW, of it
 0.0005 mW in the 357 spare cells, 331 of them with every output open (336 in
 the base); every other group within 0.001 mW of the base.
 
+The frozen check of the changed top, tried again on 2026-12-24
+-------------------------------------------------------------
+
+On 2026-12-24 the machine's notes asked that every ``tool:`` row be tried
+again. ``signoff --version`` still reads 1.6d. At 14:33 UTC
+``signoff run signoff/txp_top_eco.toml --only frozen -j 4`` ran in the clone
+of the release run above, on its build, and stopped as before with
+"frozen.start is the final layout itself" (``SIGNOFF PARTIAL``, since
+``--only`` is no sign-off; excerpt in ``runs/txp_top_eco-frozen-retry.txt``).
+The three ``tool:`` rows stay in ``signoff/pending`` and issue 18 stays
+open on them; nothing else was run again.
+
+The same notes correct one line of sign-off's closing advice: a block's
+timing views must be written one corner a session, since with several corners
+loaded the fast view takes the slow clock-to-output and hides hold misses at
+the top. The flow already does so (``tile-views`` and the top's views run one
+session a corner, each reading one corner's libraries). Read on the release
+run's views: the first clock-to-output table of ``txp_tile_ff.lib`` starts at
+200.64 ps and that of ``txp_tile_ss.lib`` at 358.18 ps; the changed top's
+views start at 387.3 ps (FF) and 672.08 ps (SS). Flat timing also loads one
+corner a session.
+
 Second release run at ed53f48
 -----------------------------
 

@@ -54,7 +54,8 @@ measures, so they stay open with it. The three rows in `signoff/pending` say
 so, with reasons that start with `tool:`. `make eco-top-unchanged` stands in:
 it finds no cell and no net of the top changed against the base's DEF, and it
 fails on the changed tile, whose wiring differs from its base. The check was
-tried again in this release run and gave the same refusal. Issue 18 asks for
+tried again in this release run, and once more on 2026-12-24 with signoff
+1.6d (`runs/txp_top_eco-frozen-retry.txt`), and gave the same refusal. Issue 18 asks for
 SIGNOFF PASS on all four configurations, so it stays open on this item alone.
 
 Two earlier release runs, at d463b77 and ed53f48, built the same layouts:
@@ -198,7 +199,8 @@ at its records commit 96bc840; its notes are in
   SIGNOFF OPEN, not PASS. Sign-off's frozen check refuses a start equal to the
   final layout, which that top must be, and the change's goals at the top read
   its figures. Both are `tool:` rows in `signoff/pending`;
-  `make eco-top-unchanged` stands in.
+  `make eco-top-unchanged` stands in. Tried again on 2026-12-24 with
+  signoff 1.6d: the same refusal (runs/release-1.3.rst).
 - Global route overflow against the router's derated capacity: tile 680 and
   top 1,623 tracks at 1.3 (779 and 330 at 1.2, 499 and 985 at 1.1), one to
   three on single gcell edges that keep free physical tracks; detailed routing
