@@ -250,8 +250,18 @@ if {[dict exists $sides unpathed]} {
   incr faults
 }
 
-# Hold the offsets to what the tile's port budgets assume
-if {![info exists ::env(OFFSET_LIMITS)] || [llength $::env(OFFSET_LIMITS)] != 2} {
+# Hold the offsets to what the tile's port budgets assume. The budgets give
+# limits at SS and FF alone, so the TT session, run for its arrivals, names
+# OFFSET_LIMITS=none and reports its offsets without holding them. A missing
+# or malformed value still fails, and so does none at another corner.
+if {[info exists ::env(OFFSET_LIMITS)] && $::env(OFFSET_LIMITS) eq "none"} {
+  if {$corner ne "tt"} {
+    puts "clock_insertion: FAIL, offsets not held at the $corner corner, where the budgets give limits"
+    incr faults
+  } else {
+    puts "clock_insertion: $corner offsets reported, not held: the tile's port budgets give limits at SS and FF"
+  }
+} elseif {![info exists ::env(OFFSET_LIMITS)] || [llength $::env(OFFSET_LIMITS)] != 2} {
   puts "clock_insertion: FAIL, no offset limits for the tile's inputs and outputs"
   incr faults
 } else {
