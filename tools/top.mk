@@ -262,6 +262,8 @@ TOP_INSERTION_WINDOWS := 280 320 200 240 490 580
 # Clock offsets across the tile's edge that its early port budgets allow, inputs then outputs, ps
 TOP_OFFSET_LIMITS_SS ?= 88 69
 TOP_OFFSET_LIMITS_FF ?= 68 42
+# The budgets give no limits at TT, whose session reads the arrivals alone
+TOP_OFFSET_LIMITS_TT ?= none
 top_insertion_run = $(call top_flat_session,$(1),$(2)) FLAT_SDC=$(TOP_SDC) \
   INSERTION_LIMIT=$(TOP_INSERTION_LIMIT) SPREAD_LIMIT=$(TOP_SPREAD_LIMIT) $(3) \
   laypnr -threads $(TOP_THREADS) -exit $(CURDIR)/scripts/clock_insertion.tcl > $(TOP_FLAT)/insertion_$(1).log 2>&1 \
@@ -272,6 +274,7 @@ top-insertion: $(TOP_FLAT_INPUTS)
 	@mkdir -p $(TOP_FLAT)
 	@$(call top_insertion_run,ss,$(TOP_FLAT_SS_LIBS),INSERTION_WINDOWS='$(TOP_INSERTION_WINDOWS)' OFFSET_LIMITS='$(TOP_OFFSET_LIMITS_SS)')
 	@$(call top_insertion_run,ff,$(TOP_FLAT_FF_LIBS),OFFSET_LIMITS='$(TOP_OFFSET_LIMITS_FF)')
+	@$(call top_insertion_run,tt,$(TOP_FLAT_TT_LIBS),OFFSET_LIMITS=$(TOP_OFFSET_LIMITS_TT))
 
 # Each flat check must fail on a bad input: a limit below the measured spread, and a tile SPEF that is missing
 top-insertion-bad-input: $(TOP_FLAT_INPUTS)
@@ -281,6 +284,12 @@ top-insertion-bad-input: $(TOP_FLAT_INPUTS)
 	@if $(MAKE) --no-print-directory top-insertion TOP_OFFSET_LIMITS_SS='10 10' TOP_OFFSET_LIMITS_FF='10 10'; then \
 	  echo "top-insertion-bad-input: offset limits of 10 ps passed"; exit 1; fi
 	@echo "top-insertion-bad-input: the offset limits of 10 ps failed, as they must"
+	@if ( $(call top_insertion_run,ff,$(TOP_FLAT_FF_LIBS),OFFSET_LIMITS=none) ); then \
+	  echo "top-insertion-bad-input: FF with its offsets unheld passed"; exit 1; fi
+	@echo "top-insertion-bad-input: FF with its offsets unheld failed, as it must"
+	@if ( $(call top_insertion_run,tt,$(TOP_FLAT_TT_LIBS),OFFSET_LIMITS=none SPREAD_LIMIT=10) ); then \
+	  echo "top-insertion-bad-input: TT with a spread limit of 10 ps passed"; exit 1; fi
+	@echo "top-insertion-bad-input: TT with a spread limit of 10 ps failed, as it must"
 
 top-flat-bad-input: $(TOP_FLAT_INPUTS)
 	@if $(MAKE) --no-print-directory top-flat TOP_FLAT_TILE_SPEF=$(TOP_FLAT)/missing.spef; then \
