@@ -129,11 +129,12 @@ reset synchronously, so the clock must run while its reset is asserted. Hold
 ``rst_n`` low for at least four ``clk`` cycles and ``ring_rst_n`` for at least
 four ``ring_clk`` cycles.
 
-Let m be the first ``clk`` edge at which ``rst_n`` is sampled low. The
-synchronized core reset is asserted at edge m + 1, the second edge at which
-``rst_n`` is sampled low, and it is released in the same way at the second edge
-at which ``rst_n`` is sampled high. The synchronized ring reset follows
-``ring_rst_n`` on ``ring_clk`` edges in the same way.
+Let m be the first ``clk`` edge at which ``rst_n`` is sampled low, and h the
+first ``clk`` edge at which it is sampled high again. The synchronized core
+reset is asserted at edge m + 1, the second edge at which ``rst_n`` is sampled
+low, and released at edge h + 1, the second edge at which it is sampled high.
+The synchronized ring reset follows ``ring_rst_n`` on ``ring_clk`` edges in the
+same way, with m and h taken on ``ring_clk`` and ``ring_rst_n``.
 
 Track streams
 -------------
@@ -147,7 +148,7 @@ sampled at that edge and ignored at every other edge.
 all of the following hold:
 
 * the stream's enable bit in the control register is set
-* the core is out of reset
+* the core is out of reset (see the ``trks_ready`` row of the Resets table)
 * the tile next in turn will be at a window start as the track reaches it,
   which is one edge later for tiles 0 to 3 of the row and two edges later for
   tiles 4 to 7, behind the mid-row stage.
@@ -278,10 +279,12 @@ in every case, so that no later node acts on the same frame.
      - may have been performed
 
 The node issues the request in the ring cycle after it has seen the idle that
-follows the frame. A frame whose error flag comes back clear was performed once.
-With error set, repeat the access. Every write in the register map gives the
-same result when it is repeated, except that a repeated counter clear also
-clears what was counted in between.
+follows the frame. With r the ring edge at which the frame's header is
+sampled, an access acts at one ``clk`` edge between ring edges r + 6 and r + 8
+of its frame; which edge is free. A frame whose error flag comes back clear was
+performed once. With error set, repeat the access. Every write in the register
+map gives the same result when it is repeated, except that a repeated counter
+clear also clears what was counted in between.
 
 Registers
 ---------
@@ -382,9 +385,11 @@ at which its event is sampled, and wraps from 2^32 - 1 to zero.
      - 0x0016, 0x0017
      - 0x001E, 0x001F
 
-The counters hold zero while the synchronized core reset is asserted. A read of
-the low half returns bits 15:0 and copies bits 31:16 into that counter's own
-high-half latch at the same edge. A read of the high half returns the latch.
+The counters hold zero while the synchronized core reset is asserted. After a
+core reset, counting starts with the events at edge h + 2, where h is the first
+``clk`` edge at which ``rst_n`` is sampled high. A read of the low half returns
+bits 15:0 and copies bits 31:16 into that counter's own high-half latch at the
+same edge. A read of the high half returns the latch.
 Read the low half first and then the high half of the same counter, and the two
 halves form the 32-bit value at the edge of the low-half read. A read of the
 high half with no low-half read of that counter since the last clear or core
@@ -416,8 +421,9 @@ what each reset does at the ports and registers. Edge m + 3 is the second
      - Core reset (``rst_n``)
      - Ring reset (``ring_rst_n``)
    * - ``trks_ready``
-     - Low from edge m + 3 until software enables the stream again. A track
-       transferred at an earlier edge is dropped.
+     - Follows the normal rule up to edge m + 2, and is low from edge m + 3
+       until software enables the stream again. A track transferred at m + 1
+       or m + 2 is dropped.
      - unchanged
    * - ``recs_valid``, ``recs_data``
      - Low and zero from edge m + 3 until the first record of a track
@@ -429,12 +435,15 @@ what each reset does at the ports and registers. Edge m + 3 is the second
      - unchanged
    * - ``ring_out_valid``, ``ring_out_data``
      - unchanged, the node goes on forwarding
-     - low and zero while the node is in reset
-   * - ring access pending across the reset
-     - Its frame returns with error set. The access may have been performed
-       before the reset took hold, and is never performed after it.
-     - Its frame is lost. The access may have been performed before the reset
-       took hold, and is never performed after it.
+     - low and zero from ring edge m + 3 while the node is in reset, with m
+       taken on ``ring_clk`` and ``ring_rst_n``
+   * - ring access of a frame whose header is sampled at ring edge r
+     - A core reset whose ``rst_n`` falls before ring edge r + 8 of the frame
+       can give it the error flag. The access may have been performed before
+       the reset took hold, and is never performed after it.
+     - A ring reset that starts while the access is pending loses the frame.
+       The access may have been performed before the reset took hold, and is
+       never performed after it.
    * - control, status, counters, high-half latches
      - zero
      - unchanged
@@ -489,19 +498,20 @@ resource of the top, and the outcome.
        between. A read of another counter in between does not change this
        counter's latch.
    * - ring access and a core reset
-     - If the reset starts before the core side has answered, the frame returns
-       with error set. The access may have been performed before the reset took
-       hold, and is never performed after it. If the reset starts after the core
-       side has answered, the frame returns normally and the reset then acts as
-       usual. While the core is in reset, and until the bridge rejoins, every
-       frame for this node returns with error set and nothing performed.
+     - If ``rst_n`` falls before ring edge r + 8, where r is the ring edge of
+       the header, the frame can return with error set. The access may have
+       been performed before the reset took hold, and is never performed after
+       it. If ``rst_n`` falls after ring edge r + 8, the frame returns normally
+       and the reset then acts as usual. While the core is in reset, and until
+       the bridge rejoins, every frame for this node returns with error set and
+       nothing performed.
    * - ring access and a ring reset
      - See the Resets table. A frame that was inside the node is lost or leaves
        cut short, and a cut frame is not acted on by any node.
    * - track offered in the first cycle after the core reset ends
      - Not transferred. The reset clears the enable bits, so ``trks_ready``
        stays low until software sets the stream's enable bit. The stalled-cycle
-       counter counts these cycles once the synchronized reset is released.
+       counter counts these cycles from edge h + 2 (see Counters).
    * - ring frame in the first cycle after the core reset ends
      - Served, or returned with error set and nothing performed. A frame whose
        first word arrives 8 ring cycles or more after ``rst_n`` rises is served.
@@ -574,13 +584,13 @@ timed on ``clk``.
      - four scan chains, ``scan_out`` zero in the RTL
 
 In the top, the tile's ``rst_n`` comes from a register near the tile and is
-released o_i cycles after the top's synchronized core reset, with o = 0, 1, 2,
-3, 5, 6, 7, 8 for tile i = 0 to 7 of the row.
+released o_i cycles after the top's synchronized core reset (E0 = h + 3 + o_i),
+with o = 0, 1, 2, 3, 5, 6, 7, 8 for tile i = 0 to 7 of the row.
 
 Windows and latency
 ~~~~~~~~~~~~~~~~~~~
 
-The parameter ``MULTIPLIERS`` (6 to 10, default 8) sets the number of MAC rows
+The parameter ``MULTIPLIERS`` (6 to 10, default 10) sets the number of MAC rows
 and the initiation interval II = ceil(79 / MULTIPLIERS).
 
 .. list-table::

@@ -90,7 +90,7 @@ A core reset alone:
   ``rec1_data`` to zero from the second clock edge after the synchronized reset
   is asserted, until the first record of a track accepted after the reset;
 * leaves the coefficient tables unchanged;
-* drops a ring access pending across it (see Ring bridge).
+* can give a ring frame the error flag (see Ring bridge).
 
 A ring reset alone returns the ring node to idle with ``ring_out_valid`` low,
 drops the frames inside the node and drops a ring access pending across it.
@@ -354,7 +354,7 @@ every input at its port and drives every output from a register.
      - 1, 4, 4
      - four scan chains; ``scan_out`` is zero in the RTL
 
-The parameter ``MULTIPLIERS`` (6 to 10, default 8) sets the number of MAC
+The parameter ``MULTIPLIERS`` (6 to 10, default 10) sets the number of MAC
 rows. The initiation interval is II = ceil(79 / MULTIPLIERS): 14 at 6, 12 at 7,
 10 at 8, 9 at 9 and 8 at 10.
 
@@ -621,11 +621,11 @@ with a toggle request and acknowledge and held request and response registers.
 For a header sampled at ring edge r, the node samples the idle that follows the
 frame at r + 3 and toggles the request at r + 6, but only when the bridge is
 joined and idle. Otherwise the frame gets done and error at once and nothing
-is performed. The core side performs every access 5 core edges after it sees
-the request and answers about 9 core cycles after the toggle, well inside the
-node's deadline: the answer must reach the node's first synchronizer stage by
-ring edge r + 8, so that the header, loaded into the output register at r + 11,
-carries its flags.
+is performed. An access acts at one ``clk`` edge between ring edges r + 6 and
+r + 8 of its frame; which edge is free. The core side answers about 9 core
+cycles after the toggle, well inside the node's deadline: the answer must
+reach the node's first synchronizer stage by ring edge r + 8, so that the
+header, loaded into the output register at r + 11, carries its flags.
 
 Each reset is carried into the other domain and held there until that domain
 acknowledges it. While either reset, or its carried copy, is active, both sides
@@ -633,9 +633,9 @@ clear their toggles and the values they have seen, ignore toggle changes, and
 the bridge is not joined. The rules that follow:
 
 * A frame whose error flag is clear was performed exactly once.
-* A core reset that starts while an access is pending gives its frame the
-  error flag. The access may have been performed before the reset took hold. It
-  is never performed after the reset.
+* A core reset whose ``rst_n`` falls before ring edge r + 8 of a frame can
+  give it the error flag. The access may have been performed before the reset
+  took hold. It is never performed after the reset.
 * A ring reset that starts while an access is pending loses the frame. The
   access may have been performed before the reset took hold. It is never
   performed after the reset.
