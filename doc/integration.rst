@@ -9,14 +9,13 @@ and runs its core at 943 ps. These notes tell you what you receive and what
 the block needs from the chip around it. The ports, registers and protocols are
 in the Mulhouse-TXP interface document.
 
-Every figure below names the commit of the run that measured it. Release 1.2
-(commit e3aec27) rebuilt both levels from a clean clone after a power and area
-recovery: the tile's early port budgets follow from the built clock tree, the
-tile holds ``in_data`` still behind its pins outside the capture slot, and the
-top has one more VDD strap at its west edge. Figures of release 1.1 (commit
-4091fca) are marked as such. Figures of release 1.0 (commit
-56a2b3b, whose layouts were first signed off at 71ae74f and 32a8ff5) are marked
-as such.
+These notes describe release 1.3 (commit 17b0aef). You receive its changed
+levels: the tile with the negative-variance change made in metal alone, and
+the top over it (see Records and spare cells). Every figure below comes from
+the release run at 17b0aef unless it names another run. The clock arrivals,
+the insertion table, the scan chains and the view example were read on a
+rebuild at commit eada42c, whose insertion report gives every range, spread
+and offset that the release run recorded at SS and FF unchanged.
 
 Views
 -----
@@ -24,9 +23,10 @@ Views
 ``make handoff`` builds both levels from a clean checkout where they are
 missing and collects their views in ``build/handoff``, in one folder for each
 level. ``build/handoff/SHA256SUMS`` holds the SHA-256 checksum of every file.
-The hand-off of release 1.2 (commit e3aec27) passed the view check, in which
-the pins of every LEF and Liberty view agree with the ports of that level's
-netlist (534 port bits on the tile and 1,045 on the top).
+The hand-off passed the view check, in which the pins of every LEF and Liberty
+view agree with the ports of that level's netlist (534 port bits on the tile
+and 1,045 on the top). The LEF views of the changed levels are those of the
+base levels byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -65,10 +65,10 @@ Each Liberty view is written from the routed level with its extracted
 parasitics, one corner to a session, from the ``func`` constraints without
 their driving cells. The top's views take the tile's view of the same corner.
 Every clock arc includes the block's own clock insertion. In the top's SS view
-of commit e3aec27, for example, ``trk0_data[0]`` has a setup of about -220 ps
-and a hold of about +370 ps against the edge at the ``clk`` port, so a track
-input may settle as late as 220 ps after the capturing edge and must be held
-until 370 ps after it. A launching register whose own clock arrives in the
+(rebuild at eada42c), for example, ``trk0_data[0]`` has a setup of about
+-210 ps and a hold of about +360 ps against the edge at the ``clk`` port, so a
+track input may settle as late as 210 ps after the capturing edge and must be
+held until 360 ps after it. A launching register whose own clock arrives in the
 block's register window (see Clocks) meets both.
 
 The SDC files are the project's mode constraints, read on the routed level and
@@ -119,16 +119,17 @@ columns, every tap at the same distance from the centre. Each tap drives the
 the register branches near it. A tree of buffers was grown below each branch
 root, and each root was then delayed by a chain of buffers until the mean
 arrival of its registers met the tile registers' arrival, which is the tile
-pins' arrival plus the tile's own insertion (225.2 ps at SS). A delay just after
-the ``clk`` port sets the tile pins in their window and costs no skew.
+pins' arrival plus the tile's own insertion (217.6 ps at SS, as the tile's
+views hold it). A delay just after the ``clk`` port sets the tile pins in
+their window and costs no skew.
 
 The registers that capture the track inputs have branches of their own and are
 clocked early. Their input budgets leave no early margin, and the 5% derate on
 the long insertion would otherwise ask for about 55 ps of hold at FF. The tree
 aims them up to 45 ps early at SS, but no nearer than 45 ps to the start of
-the register window on its estimated wires. Once routed they arrive about
-18 ps before the mean (sign-off's port skew at commit e3aec27, against a limit
-of 47 ps).
+the register window on its estimated wires. Once routed, every port register
+of the top lies within 19.6 ps of the mean (sign-off's port skew at SS,
+against a limit of 47.2 ps).
 
 Each tile builds its own tree from its ``clk`` pin, of SLVT buffers, with its
 skew held to 20 ps and the slew at the registers to 40 ps. One buffer on the
@@ -140,48 +141,60 @@ their pin, and every register of both levels at 490 to 580 ps. The
 specification allows at most 590 ps of insertion and 100 ps of spread, at SS
 and at FF.
 
-.. list-table:: Insertion from the ``clk`` port, measured flat on the final netlists and parasitics of both levels (commit e3aec27)
+.. list-table:: Insertion from the ``clk`` port, measured flat on the final netlists and parasitics of both changed levels (``make top-eco-insertion``, rebuild at eada42c)
    :header-rows: 1
 
    * - Clock pins
      - SS
+     - TT
      - FF
    * - tile ``clk`` pins
-     - 295.8 to 300.5 ps
-     - 195.9 to 199.0 ps
+     - 303.8 to 309.4 ps
+     - 237.1 to 241.6 ps
+     - 199.3 to 203.2 ps
    * - tile registers, behind their tile pin
-     - 200.5 to 235.6 ps
-     - 127.8 to 150.9 ps
+     - 204.7 to 235.0 ps
+     - 156.6 to 176.3 ps
+     - 125.4 to 144.0 ps
    * - top registers
-     - 494.6 to 530.9 ps, mean 513.3 ps
-     - 307.7 to 329.9 ps, mean 320.0 ps
+     - 503.9 to 535.0 ps, mean 521.9 ps
+     - 381.8 to 404.7 ps, mean 395.5 ps
+     - 311.1 to 330.5 ps, mean 323.3 ps
    * - tile registers
-     - 496.3 to 536.2 ps, mean 514.2 ps
-     - 323.6 to 349.9 ps, mean 333.6 ps
+     - 508.6 to 544.4 ps, mean 527.5 ps
+     - 393.7 to 417.9 ps, mean 405.3 ps
+     - 324.7 to 347.1 ps, mean 336.8 ps
    * - every register
-     - 494.6 to 536.2 ps, mean 514.2 ps, spread 41.5 ps
-     - 307.7 to 349.9 ps, mean 333.2 ps, spread 42.2 ps
+     - 503.9 to 544.4 ps, spread 40.4 ps
+     - 381.8 to 417.9 ps, spread 36.1 ps
+     - 311.1 to 347.1 ps, spread 36.0 ps
+
+Each arrival is taken midway between the early and the late arrival, as the
+port budgets count it.
 
 Balancing the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the mean arrival of the core clock at the block's
-registers. Sign-off puts that mean 521 ps after the edge at the ``clk`` port at
-SS, 398 ps at TT and 327 ps at FF (commit e3aec27), and the block's port
-registers lie within 18 ps of it. The budgets assume that the
-registers on the other side of each port are clocked at the same mean arrival.
-Clock the registers of the track finder and the correlator that drive or take
-these ports within the block's register window, 490 to 580 ps after the edge at
-the ``clk`` port at SS, and as near the mean as you can at every corner. Where
-a neighbour's registers are clocked earlier or later, move the difference
-between the two mean arrivals into that neighbour's own budget.
+registers. Over every register of both levels that mean is 527.4 ps after the
+edge at the ``clk`` port at SS, 405.0 ps at TT and 336.4 ps at FF (the
+project's insertion report, rebuild at eada42c). The hand-off SDC names the
+register that the budgets count from (``-reference_pin``): the register of the
+top whose arrival sign-off finds nearest its own mean at every corner. The
+budgets assume that the registers on the other side of each port are clocked
+at the same mean arrival. Clock the registers of the track finder and the
+correlator that drive or take these ports within the block's register window,
+490 to 580 ps after the edge at the ``clk`` port at SS, and as near the mean
+as you can at every corner. Where a neighbour's registers are clocked earlier
+or later, move the difference between the two mean arrivals into that
+neighbour's own budget.
 
 The ring clock has a tree of its own, built from its port on the north edge.
-Its registers see the edge 178 ps after the ``ring_clk`` port at SS, 126 ps at
-TT and 97 ps at FF (means, sign-off at commit e3aec27), and the ring port
-registers lie within 1.1 ps of that mean. The ring budgets count from it. They
-are 8 ns long, so the neighbouring ring nodes need only move any difference in
-mean arrival into their own budget.
+Its registers see the edge 179 ps after the ``ring_clk`` port at SS, 126 ps at
+TT and 96 ps at FF (means, sign-off's clocks check on the rebuild at eada42c),
+and the ring port registers lie within 1.2 ps of that mean. The ring budgets
+count from it. They are 8 ns long, so the neighbouring ring nodes need only
+move any difference in mean arrival into their own budget.
 
 Resets
 ------
@@ -399,8 +412,9 @@ Top chain c, for c = 0 to 15, runs through tile c, whose four chains it joins
 in the order 0, 1, 2, 3. The ASAP7 scan flip-flops have only an inverting
 output, so a chain can invert the data between its ``scan_in`` and
 ``scan_out``. The lengths and polarities below are those of the scan flush on
-the final netlists (both levels at commit e3aec27). The scan
-chain description files list every chain's cells in order.
+the final netlists of the changed levels (rebuild at eada42c). The scan
+chain description files list every chain's cells in order. The spare
+flip-flops (see Records and spare cells) are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +514,8 @@ west edge, feeds the west ends of the spine rails.
 
 The specification allows a static drop of 2% of the supply on each rail, 0.5%
 in the tile and 1.5% at the top. The drop of the chip's grid up to the M9
-straps comes on top of that. Sign-off gives 0.90% (6.3 mV) on VDD and 1.11%
-(7.8 mV) on VSS at the top and 0.17% in the tile (commit e3aec27).
+straps comes on top of that. Sign-off gives 0.88% (6.2 mV) on VDD and 1.02%
+(7.1 mV) on VSS at the top and 0.14% in the tile.
 
 The top's figure rests on a supply model of the project's own choosing. It
 takes the chip's bumps as 16 um pads on a 50 um grid for each rail, with the
@@ -514,20 +528,19 @@ a feed that is at least as good. With one feed point at each bump's centre the
 top of release 1.1 read 1.70% on VDD and 1.54% on VSS, over its 1.5% share,
 and 1.90% and 1.73% with the tile's drop added, still within 2% for each rail
 (commit 4091fca; the floorplan document, section Power plan, gives the runs).
-That run was not repeated at release 1.2.
+That run has not been repeated since.
 
-The block draws 150.4 mW (sign-off's power check at commit e3aec27; 167.8 mW
-at release 1.1). The
-figure is taken in the ``func`` mode at the TT corner, on the top testbench's
+The block draws 150.0 mW (sign-off's power check). The figure is taken in the ``func`` mode at the TT corner, on the top testbench's
 workload run, which keeps both streams at full rate (2,000 tracks per 1,000
 cycles) after loading the tables over the ring, with both clocks at their
 functional periods and the final netlist's activity over 5,823 ns. Each of the
-sixteen tiles counts with 9.04 mW, the power of the tile's own sign-off run
-(its random-track run at full rate, ``func`` mode, TT), which makes 144.6 mW,
-and the top's own cells draw the other 5.8 mW. The activity comes from a
-simulation without cell delays, so glitch power is not counted.
+sixteen tiles counts with 9.006 mW, the power of the tile's own sign-off run
+(its random-track run at full rate, ``func`` mode, TT), which makes 144.1 mW,
+and the top's own cells draw the other 5.9 mW. The spare cells draw leakage
+alone, 0.0005 mW in each tile. The activity comes from a simulation without
+cell delays, so glitch power is not counted.
 
-Each tile holds 25.7 pF of decap cells and the top's spine 112 pF, 523 pF in
+Each tile holds 25.5 pF of decap cells and the top's spine 112.0 pF, 520 pF in
 all, against the 289 pF that the block switches in each cycle at the workload
 (its power over V\ :sup:`2` f). The floorplan document's Decoupling section
 gives the budget, the capacitance of each cell and where the cells sit. No
@@ -535,13 +548,32 @@ dynamic drop analysis was run, so the chip must provide the rest of the
 decoupling in its package and bumps and check the block's dynamic drop with
 its own tools.
 
+Records and spare cells
+-----------------------
+
+A record whose status bit 2 (negative variance) is set has a zero bin mask and
+status bit 5 set; its other fields follow the specification's rules. Such a
+record touches no correlator bin, since its covariance lost its meaning in
+rounding or saturation.
+
+Both levels carry spare cells in their base layers, so that a later
+functional change can be made in metal alone: clusters of sixteen spares
+(inverters, a buffer, NAND, NOR, AND, OR, AOI, OAI, XOR and AO22 gates and a
+flip-flop) and a tie cell whose output holds every spare input. The tile holds
+357 spare cells in 21 clusters, of which the negative-variance change uses
+five (a NAND2 and four OR2), and the top 238 in 14 clusters along the spine.
+Every spare output is open and every spare input tied, so the spares draw
+leakage alone and no spare flip-flop joins the clock tree or a scan chain. The
+floorplan document's Spare cells section gives the clusters and their places.
+
 Measured results
 ----------------
 
 The partition is built with 10 multipliers a tile (II = 8, LT = 25), so the
 port-to-port latency is 28 cycles and the partition sustains 2,000 tracks per
 1,000 cycles. Clock insertion, IR drop and power are given above. Setup is at
-SS and hold at FF unless marked.
+SS and hold at FF, and every figure is that of the changed levels unless
+marked.
 
 .. list-table::
    :header-rows: 1
@@ -549,54 +581,61 @@ SS and hold at FF unless marked.
    * - Figure
      - Tile
      - Top
-     - Commit
    * - setup and hold WNS, sign-off
-     - +50.9 ps, +8.4 ps
-     - +31.9 ps, +8.4 ps
-     - e3aec27
+     - +54.6 ps, +7.0 ps
+     - +45.9 ps, +9.9 ps
    * - flat timing of both levels, ``func`` mode
      -
-     - setup +23.2 ps, hold +7.4 ps
-     - e3aec27
+     - setup +33.1 ps, hold +7.5 ps
    * - flat timing of both levels, ``shift`` mode
      -
-     - setup +293.5 ps, hold +7.4 ps
-     - e3aec27
+     - setup +161.1 ps, hold +7.5 ps
    * - throughput and latency, workload run
      -
      - 2,000 tracks per 1,000 cycles, 28 cycles with no spread
-     - e3aec27
    * - outline
      - 54.641 x 109.282 um
      - 467.208 x 269.46 um
-     - e3aec27
-   * - routed cells
-     - 22,938
-     - 17,045, besides the tiles
-     - e3aec27
-   * - DRC, LVS and detailed routing
+   * - routed cells, spares apart
+     - 22,714 and 357 spares
+     - 17,018 and 238 spares, besides the tiles
+   * - LVS and detailed routing (sign-off)
      - clean
      - clean
-     - e3aec27
-   * - global routing over the router's derated capacity
-     - 779 tracks
-     - 330 tracks
-     - e3aec27
+   * - DRC (sign-off), over the windows that it read
+     - clean, all 66 windows read
+     - clean, 994 of 1,269 windows read (see Known limitations)
+   * - global routing over the router's derated capacity (base levels)
+     - 680 tracks
+     - 1,623 tracks
+   * - the change: cells added, moved, resized or removed; nets rerouted
+     - none; 14
+     - none; none
    * - mutants caught, all and control
      - every one
-     - 29 of 30, 19 of 20
-     - e3aec27
+     - 30 of 30, 19 of 20
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
 These points need your attention:
 
+* The top over the changed tile is not signed off (SIGNOFF OPEN). Sign-off's
+  frozen check stops with "frozen.start is the final layout itself", because
+  that top keeps every cell and wire of its own, so its layout equals its
+  start, and the change's goals at the top read that check's figures. These
+  are three of the four rows of the project's pending list, each with a
+  reason that starts with ``tool:``. The project's own change record stands
+  in: it finds no cell and no net of the top changed. Every other sign-off
+  check of the changed top passes, and the changed tile is SIGNOFF PASS.
 * Global routing at both levels leaves tracks over the router's derated
   capacity (table above), with free physical tracks on every such edge and no
-  detailed-routing violation. This is the one row of the project's pending list
+  detailed-routing violation. This is the fourth row of the pending list
   (``global_route_overflow``). Clearing it needs the tile's slice plan or the
   top's spine budget revisited.
+* Sign-off's DRC reads a drawn sample of windows. On the changed top, 275 of
+  the 1,269 windows, all over the tile rows, were not read by any draw; all
+  235 windows of the spine were. The tile's 66 windows were all read.
 * The timing models leave out exceptions that name ``-to`` or ``-through``
   points. The top's ``func`` model therefore holds ``scan_out`` to the core
   period, which its SDC does not, so the model is tighter than the SDC there

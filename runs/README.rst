@@ -240,6 +240,16 @@ something has a record beside this file.
      - tile 680, top 1,623 (derated capacity only)
      - 0
      - tile 3,774, top 2,258
+   * - arrivals-1.3
+     - tile and top, base and changed
+     - eada42c (layouts built at 8c773f7, whose design, flow and constraints are 17b0aef's)
+     - rebuild to GDS for the clock arrivals of the integration notes: ``make top-insertion top-eco-insertion handoff``, scan flush, sign-off's clocks, power and frozen checks by ``--only`` (``release-1.3.rst``); every insertion figure of the release run reproduced
+     -
+     -
+     -
+     -
+     -
+     -
    * - drc-1.3
      - changed tile and changed top
      - d463b77 (layouts equal to ed53f48's and 17b0aef's)

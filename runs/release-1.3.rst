@@ -69,7 +69,7 @@ build/txp_tile/eco_final/txp_tile.v --port in_data``): 9.006 mW, of it
 the base); every other group within 0.001 mW of the base.
 
 The frozen check of the changed top, tried again on 2026-12-24
--------------------------------------------------------------
+--------------------------------------------------------------
 
 On 2026-12-24 the machine's notes asked that every ``tool:`` row be tried
 again. ``signoff --version`` still reads 1.6d. At 14:33 UTC
@@ -89,6 +89,63 @@ run's views: the first clock-to-output table of ``txp_tile_ff.lib`` starts at
 200.64 ps and that of ``txp_tile_ss.lib`` at 358.18 ps; the changed top's
 views start at 387.3 ps (FF) and 672.08 ps (SS). Flat timing also loads one
 corner a session.
+
+Clock arrivals read on a rebuild at eada42c, 2026-12-24
+-------------------------------------------------------
+
+The integration notes of the 1.3 hand-off need the mean clock arrivals at SS,
+TT and FF, which no record of the release run keeps. From 22:50 UTC the
+levels were rebuilt in ``/work/main`` with ``build`` a link to an empty folder:
+``make top-insertion`` rebuilt the base tile and top from the RTL (at 8c773f7,
+whose design, flow and constraint files are those of 17b0aef), and the same
+target at eada42c, which adds the TT session of the insertion report, read the
+three corners. ``make top-eco-insertion``, ``make handoff`` and
+``make scanflush-tile scanflush-top eco-scanflush`` followed on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make top-insertion``, base levels
+     - SS and FF give every figure of the release run unchanged: every register
+       503.9 to 544.4 ps (spread 40.4 ps) and 311.1 to 347.1 ps (36.0 ps),
+       tile registers 204.7 to 235.0 ps behind their pins, offsets 72.1 and
+       57.0 ps at SS, 55.9 and 28.6 ps at FF. Mean over every register:
+       527.4 ps (SS), 405.0 ps (TT), 336.4 ps (FF); TT range 381.8 to
+       417.9 ps, spread 36.1 ps. PASS at all three corners, TT with its
+       offsets reported and not held
+   * - ``make top-eco-insertion``, changed levels
+     - every arrival, mean, spread and functional offset equal to the base's
+       at all three corners; only the scan-input offsets move, by up to
+       0.8 ps (105.8 ps at SS)
+   * - ``make top-insertion-bad-input``
+     - fails, as it must, on a 10 ps spread limit, on 10 ps offset limits, on
+       FF with its offsets unheld and on TT with a 10 ps spread limit
+   * - ``signoff run signoff/txp_top.toml --only clocks -j 8``
+     - PASS, 16 of 16 items; mean arrival of ``clk`` 532.2, 404.5 and
+       331.9 ps and of ``ring_clk`` 178.9, 126.0 and 96.3 ps (SS, TT, FF);
+       port skew 19.6 ps for ``clk`` (limit 47.2 ps) and 1.2 ps for
+       ``ring_clk`` at SS. Sign-off's means cover the top's clock pins on its
+       own extraction, so they differ from the project's report by up to
+       4.8 ps
+   * - ``make handoff``
+     - view check PASS (534 tile, 1,045 top port bits), failing on its two
+       bad inputs; in ``txp_top_ss.lib``, ``trk0_data[0]`` has setup -211.96 ps
+       and hold +360.24 ps at the first table entry; the ``func`` SDC counts
+       every core budget from ``u_regs.counter[140]``
+   * - scan flush, base and changed
+     - tile 4 chains (1,176, 1,176, 1,176, 1,174), top 20 chains (4,702
+       through each tile, 844, 844, 842, and 279 on ``ring_clk``, inverting):
+       PASS; the 21 spare flip-flops of the tile and the 14 of the top are on no
+       chain
+   * - ``signoff run signoff/txp_top_eco.toml --only frozen -j 4``
+     - the same refusal, "frozen.start is the final layout itself" (signoff
+       1.6d; the machine's notes asked again that every ``tool:`` row be
+       tried); excerpt appended to ``txp_top_eco-frozen-retry.txt``
+   * - ``signoff run signoff/txp_top_eco.toml --only power -j 8``
+     - PASS; the top's own cells 5.875 mW on the workload run, whose activity
+       window ends at 5,823.3 ns (an ``--only`` run counts no tile power)
 
 Second release run at ed53f48
 -----------------------------

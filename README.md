@@ -25,7 +25,11 @@ of its spare cells and 14 rerouted nets, no cell added, moved, resized or
 removed ([runs/eco-1.3.rst](runs/eco-1.3.rst)). The notes are in
 [doc/release-1.3.rst](doc/release-1.3.rst), the release run's record in
 [runs/release-1.3.rst](runs/release-1.3.rst), and the spare plan in the
-floorplan document's Spare cells section.
+floorplan document's Spare cells section. The integration notes,
+[doc/integration.rst](doc/integration.rst), describe the 1.3 hand-off: its
+clock arrivals at SS, TT and FF (read on a rebuild at eada42c with
+`make top-insertion`), power, measured results, spare cells, record change
+and pending rows.
 
 Release 1.3 is commit 17b0aef. At that commit one
 `make signoff SIGNOFF_ARGS=--record`, in a clean clone with an empty build
@@ -54,8 +58,8 @@ measures, so they stay open with it. The three rows in `signoff/pending` say
 so, with reasons that start with `tool:`. `make eco-top-unchanged` stands in:
 it finds no cell and no net of the top changed against the base's DEF, and it
 fails on the changed tile, whose wiring differs from its base. The check was
-tried again in this release run, and once more on 2026-12-24 with signoff
-1.6d (`runs/txp_top_eco-frozen-retry.txt`), and gave the same refusal. Issue 18 asks for
+tried again in this release run, and twice more on 2026-12-24 with signoff
+1.6d (`runs/txp_top_eco-frozen-retry.txt`), and gave the same refusal each time. Issue 18 asks for
 SIGNOFF PASS on all four configurations, so it stays open on this item alone.
 
 Two earlier release runs, at d463b77 and ed53f48, built the same layouts:
@@ -116,6 +120,7 @@ another run.
 | setup at SS, hold at FF, each level | not negative; at least +15 ps of setup | tile +54.6 ps, +7.0 ps; top +45.9 ps, +9.9 ps; the changed levels the same | release run, four sign-offs |
 | flat timing, both levels | not negative; at least +15 ps of setup | func: setup +33.1 ps (SS), hold +7.5 ps (FF); shift: setup +161.9 ps (SS), hold +7.5 ps (FF); over the changed tile +33.1, +7.5, +161.1, +7.5 ps | release run, `make top-flat top-eco-flat` |
 | insertion from the top's `clk` port to every register | at most 590 ps, spread at most 100 ps | SS 503.9 to 544.4 ps (spread 40.4 ps); FF 311.1 to 347.1 ps (spread 36.0 ps) | release run, `make top-insertion` |
+| mean arrival of `clk` over every register | no limit; the port budgets count from it | SS 527.4 ps, TT 405.0 ps, FF 336.4 ps, base and changed; TT range 381.8 to 417.9 ps (spread 36.1 ps) | rebuild at eada42c, `make top-insertion top-eco-insertion` |
 | clock offsets across the tile's edge | within what the tile's early budgets assume (88 and 69 ps at SS, 68 and 42 ps at FF) | inputs 72.1 ps, outputs 57.0 ps (SS); 55.9 ps, 28.6 ps (FF) | release run, `make top-insertion` |
 | port skew at the port registers | at most 47.2 ps | top 19.6 ps, tile 15.6 ps | release run, both sign-offs |
 | static IR drop, each rail | tile 0.5%, top 1.5%, 2% in all | tile VDD 0.14%, VSS 0.14%; top VDD 0.88%, VSS 1.02%; together 1.02% and 1.16% (top on the bump model of the floorplan document) | release run, both sign-offs |
@@ -199,8 +204,9 @@ at its records commit 96bc840; its notes are in
   SIGNOFF OPEN, not PASS. Sign-off's frozen check refuses a start equal to the
   final layout, which that top must be, and the change's goals at the top read
   its figures. Both are `tool:` rows in `signoff/pending`;
-  `make eco-top-unchanged` stands in. Tried again on 2026-12-24 with
-  signoff 1.6d: the same refusal (runs/release-1.3.rst).
+  `make eco-top-unchanged` stands in. Tried again twice on 2026-12-24 with
+  signoff 1.6d, the second time on a rebuild at 8c773f7: the same refusal
+  (runs/release-1.3.rst).
 - Global route overflow against the router's derated capacity: tile 680 and
   top 1,623 tracks at 1.3 (779 and 330 at 1.2, 499 and 985 at 1.1), one to
   three on single gcell edges that keep free physical tracks; detailed routing
