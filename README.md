@@ -99,8 +99,10 @@ run at d463b77, whose layouts are those of 17b0aef.
 
 Continuous integration (`bash .ci/run` on a clean clone, with an empty home
 folder) passed on a clean clone of 2175e2f, the first records commit after
-17b0aef, in 19 min 51 s; the later commits change only records, documents and
-the Makefile's list of drc seeds.
+17b0aef, in 19 min 51 s, and on a clean clone of 7ad37cd in 23 min 38 s, over
+the 20-minute aim with the same checks; the commits after 17b0aef change only
+records, documents, the Makefile's list of drc seeds and the TT session of the
+insertion report, which CI does not run.
 
 ## Status against the specification, release 1.3
 
@@ -138,7 +140,7 @@ another run.
 | mutants and coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | tile 30 of 30 and 20 of 20, top 30 of 30 and 19 of 20, at base and changed levels; lines and branches 100% | release run, four sign-offs |
 | the change in metal alone | no cell added, moved, resized or removed; nets rerouted kept to what the change needs | changed tile: 0 cells added, removed, moved or resized, 14 nets rerouted, 5 spares used (sign-off's frozen check and goals); top: no cell and no net changed (`make eco-top-unchanged`; sign-off's check is open as a `tool:` item) | release run, changed tile sign-off and `make eco-record eco-top-unchanged` |
 | hand-off views | GDS, LEF, per-corner Liberty, constraints | the changed levels: GDS, LEF (byte for byte the base's), Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, STIL scan chains, with checksums; LEF and Liberty pins agree with each netlist's ports (534 tile, 1,045 top port bits) | release run, `make handoff` with its view check |
-| continuous integration on a clean clone | passes, aims at 20 minutes | passes in 19 min 51 s | `bash .ci/run` on a clean clone of 2175e2f with an empty home folder |
+| continuous integration on a clean clone | passes, aims at 20 minutes | passes in 23 min 38 s, over the 20-minute aim (19 min 51 s at 2175e2f with the same checks) | `bash .ci/run` on a clean clone of 7ad37cd with an empty home folder |
 | sign-off of the four configurations | SIGNOFF PASS | base tile PASS, base top PASS, changed tile PASS, changed top OPEN (frozen and goals, `tool:` items); `--release` as in the table above | release run at 17b0aef |
 
 ## Release 1.2
